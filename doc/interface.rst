@@ -172,7 +172,8 @@ open, and it ends in the cycle in which ``reg_ack`` is high. ``reg_write``,
 ``reg_addr`` and ``reg_wdata`` must be held from the start to ``reg_ack``.
 For a read, ``reg_rdata`` is valid in the cycle in which ``reg_ack`` is high.
 ``reg_req`` may stay high after ``reg_ack`` to start the next transfer. A
-transfer takes about eight ``cfg_clk`` cycles from start to ``reg_ack``.
+transfer takes three ``cfg_clk`` cycles from start to ``reg_ack``, and
+back-to-back transfers start every six cycles.
 
 Register map
 ~~~~~~~~~~~~
@@ -227,8 +228,10 @@ load in any other state is acknowledged without effect and sets LOAD_ERROR.
      - write (load)
      - tile t (0 to 15), load address a (0 to 255) on the tile's load bus
 
-A CONTROL write with more than one bit set carries out the highest of STOP,
-DRAIN and START. A KERNEL_LENGTH write of 0 or above ``CONTEXTS`` is
+A CONTROL write with more than one bit set carries out only the highest of
+STOP, DRAIN and START, and nothing if that command does not apply. A
+SEQUENCE write for a context at or above ``CONTEXTS`` is ignored without an
+error. A KERNEL_LENGTH write of 0 or above ``CONTEXTS`` is
 ignored and sets LOAD_ERROR. STATUS bits 8 and 9 are cleared by writing 1
 to them. After reset KERNEL_LENGTH is 1, FILL_COUNT is 0, SEQUENCE words are
 0 and the tile contexts are undefined until loaded.
@@ -268,8 +271,9 @@ released in any order.
 registers return to their reset values. Tile contexts, the register files
 and the accumulators keep their contents but must be taken as undefined.
 Both FIFOs are emptied. A register transfer that is open when the compute
-side enters reset ends with ``reg_ack`` and ``reg_rdata`` of zero, and was
-performed once or not at all. The register port opens no transfer while the
+side enters reset ends with ``reg_ack``, and was performed once or not at
+all. Its ``reg_rdata`` is the value read if the compute side answered before
+the reset was seen, and zero otherwise. The register port opens no transfer while the
 compute side is in reset, and then holds ``reg_req`` without acknowledging
 it until the reset is over. The compute side performs no transfer after its
 reset until it has seen the request low.

@@ -245,9 +245,12 @@ stalled cycles in between.
 Idle word
 ~~~~~~~~~
 
-The idle word is all zeros. It selects zero on every crossbar destination and
-pass-out port, captures ``_in`` into every input register, runs the NOP
-operation and writes nothing. The tile reads the idle word for the idle index
+The idle word is all zeros. It selects zero on every crossbar destination,
+captures ``_in`` into every input register, runs the NOP operation and
+writes nothing. Its pass-out selects give zero on ``north_pass_out`` and pass
+``north_in`` to the other three, which then carry zero, because every
+``_out`` of every tile and every unused edge input is zero while idle words
+run. The tile reads the idle word for the idle index
 and for every index at or above ``CONTEXTS``. Reset loads the idle word into
 the select register.
 
@@ -495,15 +498,18 @@ slots after START are masked. A masked slot pushes nothing and claims no
 FIFO entry.
 
 DRAIN in RUNNING enters DRAINING and records the number D of sets in the
-sample FIFO that no TAKE slot has claimed. The next D TAKE slots take those
+sample FIFO that no TAKE slot has claimed. A set written on the edge that
+performs the command is not counted. The next D TAKE slots take those
 sets. Every later TAKE slot drives zero lanes, takes nothing and never
 stalls, and sets that arrive after the DRAIN command stay in the FIFO for the
 next kernel. The sequencer counts the PUSH slots issued after the last TAKE
-slot that took a real set (or after START, if none did). Once the D sets are
+slot that took a real set (or after START, if none did). Masked slots count,
+and a slot that takes a real set and pushes restarts the count at zero. Once the D sets are
 taken and that count reaches ``FILL_COUNT``, the sequencer enters FLUSH.
 A kernel whose context words have no PUSH flag drains only when
-``FILL_COUNT`` is 0. STOP enters FLUSH at once from RUNNING or DRAINING, and
-the results in flight are lost. Commands that do not apply to the present
+``FILL_COUNT`` is 0. STOP enters FLUSH at once from RUNNING or DRAINING. Slots
+issued before STOP complete during FLUSH, and PUSH slots that were never
+issued are lost. Commands that do not apply to the present
 state are ignored.
 
 Sample edge
@@ -559,11 +565,11 @@ Result edge
 A result set is taken from the east tiles at the end of the context cycle of
 an unmasked PUSH slot and written into the result FIFO in the next cycle. The
 FIFO is 8 entries deep and ends in an output register that drives
-``result_data`` and ``result_valid``. ``result_ready`` is used only to advance
+``result_data`` and ``result_valid``, so 9 sets can wait. ``result_ready`` is used only to advance
 the output register and the FIFO. A free entry is released to the sequencer's
 count in the cycle in which a set leaves on the port. The loop from a set
-leaving to a PUSH slot that fills its entry is 5 cycles, so a depth of 8
-sustains one set per cycle at full ``result_ready``.
+leaving to a PUSH slot that fills its entry is 5 cycles, so 9 places
+sustain one set per cycle at full ``result_ready``.
 
 Register port and loader
 ~~~~~~~~~~~~~~~~~~~~~~~~
