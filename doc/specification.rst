@@ -329,15 +329,18 @@ Register file
 ~~~~~~~~~~~~~
 
 The register file has eight 32-bit entries. Its read port is crossbar source
-10, and is addressed by ``rf_read`` of the word in the select register. An
-operation whose word has ``rf_write_enable`` set and whose opcode is not a
-NOP writes its result into entry ``rf_write`` on the same edge as the result
-register, so a context word can select the written value three cycles after
-the operation's own context cycle. The loader writes entries over the load
-bus. Loader writes are performed whatever the stall. The sequencer permits
-loads only while it is stopped, and by then every PE stage holds a NOP, so a
-loader write and a PE write never meet. Should they, the loader write wins.
-The register file has no reset.
+10 and is registered. The entry ``rf_read`` of a word is read on the edge
+that loads the word into the select register, and the read register holds
+through stalls like the select register. An operation whose word has
+``rf_write_enable`` set and whose opcode is not a NOP writes its result into
+entry ``rf_write`` on the same edge as the result register. Because the read
+on that edge still sees the old entry, a write by the operation of slot s is
+seen by the words of slot s + 5 on, one slot after the result register. The
+loader writes entries over the load bus. Loader writes are performed
+whatever the stall. The sequencer permits loads only while it is stopped,
+and by then every PE stage holds a NOP, so a loader write and a PE write
+never meet. Should they, the loader write wins and the PE write of that
+cycle is dropped. The register file has no reset.
 
 PE pipeline
 ~~~~~~~~~~~
@@ -404,15 +407,20 @@ synchronous reset to NOP. The test enable of every gate is ``scan_en``.
 Control flip-flops
 ~~~~~~~~~~~~~~~~~~
 
-The tile's synchronous reset ``rst_n`` sets the entry index to 31, the entry
-stall to 0, the select register to the idle word, and the operation fields of
-every PE stage to NOP. The tile has no asynchronous reset.
+The tile registers ``rst_n`` once at its pin. The registered reset sets the
+entry index to 31, the entry stall to 0, the select register to the idle
+word, and the operation fields of every PE stage to NOP. The select register
+is clock-gated by the entry stall, so it takes the idle word on the second
+reset edge when the first finds the stall set. The tile needs three cycles
+of ``rst_n`` and has no asynchronous reset.
 
 Load bus
 ~~~~~~~~
 
 The loader drives one ``load_valid`` per tile and a shared ``load_addr`` and
-``load_data``. A load takes one cycle and is performed whatever the stall.
+``load_data``. The tile registers the bus at its pins, so a load is written
+one cycle after it is driven. A load takes one cycle and is performed
+whatever the stall.
 
 .. list-table::
    :header-rows: 1
@@ -428,8 +436,8 @@ The loader drives one ``load_valid`` per tile and a shared ``load_addr`` and
    * - 3
      - register-file entry ``load_addr[2:0]``
 
-A load with ``load_addr[5]`` set, or to a context at or above ``CONTEXTS``, is
-ignored. Context words cannot be read back.
+A load with ``load_addr[5]`` set, register-file loads included, or to a
+context at or above ``CONTEXTS``, is ignored. Context words cannot be read back.
 
 Top
 ---
@@ -718,6 +726,38 @@ Control path
 The tile's control inputs (``seq_context``, ``seq_stall``, ``load_valid``,
 ``load_addr``, ``load_data``, ``rst_n``) therefore have an input delay of
 615 ps (1.05 x 500 + 90). The minimum is 25 ps.
+
+Cell counts
+-----------
+
+The first synthesis of the tile (ORFS synthesis for asap7 at SS, with the
+tile's own settings) gave the counts below, buffers included. The context
+store costs about 90 cells a context, so no depth in the range reaches the
+planned 23,000 cells. ``CONTEXTS`` is set to 24, the depth nearest to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``CONTEXTS``
+     - cells
+     - flip-flops
+     - clock gates
+     - area
+   * - 8
+     - 16,852
+     - 2,558
+     - 57
+     - 2,309 um2
+   * - 16
+     - 17,846
+     - 3,118
+     - 81
+     - 2,522 um2
+   * - 24
+     - 18,561
+     - 3,678
+     - 105
+     - 2,718 um2
 
 Floorplan
 ---------

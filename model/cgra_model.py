@@ -265,6 +265,9 @@ class Tile:
         self.regfile = [None] * 8
         self.accumulators = [None] * 8
         self.pipeline = [NOP_OPERATION] * 3
+        # register-file entries written on the edge that loaded the select
+        # register, with the values that the registered read port still holds
+        self.hidden = {}
 
     def load(self, address, data):
         target = (address >> 6) & 3
@@ -292,7 +295,8 @@ class Tile:
         return word
 
     def sources(self, word):
-        return [0, *self.inputs, *self.route, self.result, self.regfile[word.rf_read],
+        read = self.hidden.get(word.rf_read, self.regfile[word.rf_read])
+        return [0, *self.inputs, *self.route, self.result, read,
                 0, 0, 0, 0, 0]
 
     def complete(self, operation, events):
@@ -324,6 +328,7 @@ class Tile:
             result = None if None in needed else alu(opcode, a, b, events)
         self.result = result
         if rf_write_enable:
+            self.hidden[rf_write] = self.regfile[rf_write]
             self.regfile[rf_write] = result
 
 
@@ -532,6 +537,7 @@ class Machine:
                 if opcode in MULTIPLIES:
                     operations += 1
 
+            tile.hidden = {}
             tile.complete(tile.pipeline[2], self.events)
             tile.pipeline = [issued, tile.pipeline[0], tile.pipeline[1]]
 

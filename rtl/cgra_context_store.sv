@@ -19,7 +19,7 @@ module cgra_context_store
   output logic [3:0][1:0]         pass_select,
   output logic [3:0]              opcode,
   output logic [2:0]              accumulator,
-  output logic [2:0]              rf_read,
+  output logic [2:0]              next_rf_read,
   output logic [2:0]              rf_write,
   output logic                    rf_write_enable,
   output logic                    rf_load_valid,
@@ -129,6 +129,9 @@ module cgra_context_store
       read_word = read_word | ({WORD_BITS{entry_context == CONTEXT_BITS'(c)}} & words[c]);
   end
 
+  // the register-file read port is registered and loads with the select register
+  assign next_rf_read = read_word.rf_read;
+
   // the mesh output selects are registered one-hot (codes 1 to 10) so that
   // no decode sits on the short path from the select register to the ports
   for (genvar d = 0; d < 4; d++) begin : decode
@@ -138,6 +141,9 @@ module cgra_context_store
   end
 
   // select register
+  // the reset is kept out of the gate enable to spare the reset pin path, so
+  // the idle word is loaded on the second reset edge when the first finds the
+  // entry stall set
   cgra_clock_gate select_gate (
     .clk(clk),
     .enable(!entry_stall),
@@ -156,7 +162,6 @@ module cgra_context_store
       pass_select <= '0;
       opcode <= OP_NOP;
       accumulator <= '0;
-      rf_read <= '0;
       rf_write <= '0;
       rf_write_enable <= 1'b0;
     end else begin
@@ -169,7 +174,6 @@ module cgra_context_store
       pass_select <= read_word.pass_out;
       opcode <= read_word.opcode;
       accumulator <= read_word.accumulator;
-      rf_read <= read_word.rf_read;
       rf_write <= read_word.rf_write;
       rf_write_enable <= read_word.rf_write_enable;
     end

@@ -10,7 +10,7 @@ module cgra_pe
   input  logic [31:0] operand_c,
   input  logic [3:0]  opcode,
   input  logic [2:0]  accumulator,
-  input  logic [2:0]  rf_read,
+  input  logic [2:0]  next_rf_read,
   input  logic [2:0]  rf_write,
   input  logic        rf_write_enable,
   input  logic        load_rf_valid,
@@ -197,7 +197,8 @@ module cgra_pe
   cgra_regfile regfile (
     .clk(clk),
     .scan_en(scan_en),
-    .read_index(rf_read),
+    .read_enable(!stall),
+    .read_index(next_rf_read),
     .read_data(rf_read_data),
     .write_enable(!stall && stage2_op.rf_write_enable),
     .write_index(stage2_op.rf_write),

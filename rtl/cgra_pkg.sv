@@ -1,7 +1,7 @@
 package cgra_pkg;
 
   // context depth, set from the first synthesis
-  localparam int CONTEXTS = 16;
+  localparam int CONTEXTS = 24;
 
   localparam int CONTEXT_BITS = 5;
   localparam logic [CONTEXT_BITS-1:0] IDLE_CONTEXT = 5'd31;

@@ -1,6 +1,7 @@
 module cgra_regfile (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        read_enable,
   input  logic [2:0]  read_index,
   output logic [31:0] read_data,
   input  logic        write_enable,
@@ -38,6 +39,19 @@ module cgra_regfile (
     assign contents[e] = value;
   end
 
-  assign read_data = contents[read_index];
+  // read port
+  // the read is registered with the select register, so a write on the same
+  // edge is seen one context later, and no read mux sits ahead of the crossbar
+  logic read_clk;
+
+  cgra_clock_gate read_gate (
+    .clk(clk),
+    .enable(read_enable),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk)
+    read_data <= contents[read_index];
 
 endmodule

@@ -42,7 +42,7 @@ module cgra_tile
   logic [3:0][1:0] pass_select;
   logic [3:0] opcode;
   logic [2:0] accumulator;
-  logic [2:0] rf_read;
+  logic [2:0] next_rf_read;
   logic [2:0] rf_write;
   logic rf_write_enable;
   logic rf_load_valid;
@@ -106,7 +106,7 @@ module cgra_tile
     .pass_select(pass_select),
     .opcode(opcode),
     .accumulator(accumulator),
-    .rf_read(rf_read),
+    .next_rf_read(next_rf_read),
     .rf_write(rf_write),
     .rf_write_enable(rf_write_enable),
     .rf_load_valid(rf_load_valid),
@@ -146,7 +146,7 @@ module cgra_tile
     .operand_c(operand_c),
     .opcode(opcode),
     .accumulator(accumulator),
-    .rf_read(rf_read),
+    .next_rf_read(next_rf_read),
     .rf_write(rf_write),
     .rf_write_enable(rf_write_enable),
     .load_rf_valid(rf_load_valid),

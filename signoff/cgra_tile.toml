@@ -19,3 +19,51 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and the RTL ties the scan outputs low"
+
+# port budgets of the tile, from the mesh-hop and control-path tables of the specification
+[[timing.port]]
+name = "*_pass_in"
+modes = ["func"]
+input_ns = [0.025, 0.567]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "*_in"
+modes = ["func"]
+input_ns = [0.025, 0.310]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "*_pass_out"
+modes = ["func"]
+output_ns = [0.0, 0.267]
+load_ff = 3
+
+[[timing.port]]
+name = "*_out"
+modes = ["func"]
+output_ns = [0.0, 0.524]
+load_ff = 3
+
+[[timing.port]]
+name = "seq_*"
+modes = ["func"]
+input_ns = [0.025, 0.615]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "load_*"
+modes = ["func"]
+input_ns = [0.025, 0.615]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.025, 0.615]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2

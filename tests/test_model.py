@@ -354,6 +354,8 @@ def test_arith_rows(generated):
     results = [None] * 3
     expected = []
 
+    writes = []
+
     def operate(row, settings, a, b, c):
         opcode = settings["opcode"]
         entry = settings.get("accumulator", 0)
@@ -374,18 +376,23 @@ def test_arith_rows(generated):
             return
         results[row] = value
         if "rf_write" in settings:
-            regfile[row][settings["rf_write"]] = value
+            writes.append((row, settings["rf_write"], value))
 
     # with a single operation in flight per slot and row, the order of issue is
-    # the order of completion, so the register-file write of context k is seen
-    # by context k + 4 as in the array
+    # the order of completion; the read port is registered, so the register-file
+    # write of context k is seen by context k + 5 as in the array
+    earlier = [[] for _ in range(4)]
     for slot, lanes in enumerate(case.samples):
         context = (slot + 2) % kernels.ARITH_LENGTH
+        writes = []
         for row in range(3):
             settings = kernels.ARITH_ROWS[row][context]
             above = lanes[row + 1] if row < 2 else lanes[1]
             b = regfile[row][settings.get("rf_read", 0)]
             operate(row, settings, lanes[row], b, above)
+        for row, entry, value in earlier.pop(0):
+            regfile[row][entry] = value
+        earlier.append(writes)
         expected.append(list(results))
     assert [lanes[:3] for lanes in machine.results] == expected
 
