@@ -8,7 +8,7 @@ gds = "build/tile/final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/tile/func.sdc"]
+sdc = ["constraints/tile/func.sdc", "constraints/tile/clock_driver.sdc"]
 
 [[mode]]
 name = "shift"
@@ -23,47 +23,45 @@ reason = "scan chains are stitched after placement, and the RTL ties the scan ou
 # port budgets of the tile, from the mesh-hop and control-path tables of the specification
 [[timing.port]]
 name = "*_pass_in"
-modes = ["func"]
 input_ns = [0.025, 0.567]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
 [[timing.port]]
 name = "*_in"
-modes = ["func"]
 input_ns = [0.025, 0.310]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
 [[timing.port]]
 name = "*_pass_out"
-modes = ["func"]
 output_ns = [0.0, 0.267]
 load_ff = 3
 
 [[timing.port]]
 name = "*_out"
-modes = ["func"]
 output_ns = [0.0, 0.524]
 load_ff = 3
 
 [[timing.port]]
 name = "seq_*"
-modes = ["func"]
 input_ns = [0.025, 0.615]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
 [[timing.port]]
 name = "load_*"
-modes = ["func"]
 input_ns = [0.025, 0.615]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
 input_ns = [0.025, 0.615]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2
+
+[[timing.port]]
+name = "clk"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2

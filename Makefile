@@ -1,0 +1,156 @@
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+include flow/common.mk
+
+TILE_DIR := build/tile
+STAMPS := $(TILE_DIR)/stamps
+ORFS_WORK := $(CURDIR)/$(TILE_DIR)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/cgra_tile/base
+
+export TILE_DIR KIT_DIR SLOW_LIBS FAST_LIBS DONT_USE
+export TAP_CELL := TAPCELL_ASAP7_75t_$(firstword $(VT_TAGS))
+export TIE_CELL_LOW := TIELOx1_ASAP7_75t_$(firstword $(VT_TAGS))
+export TIE_CELL_HIGH := TIEHIx1_ASAP7_75t_$(firstword $(VT_TAGS))
+
+OPENROAD := openroad -no_splash -no_init -threads $(THREADS) -exit
+ODB_PYTHON := openroad -python -no_splash -exit
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-check tile-check-bad tile-early ci-tile
+
+# The signature of a stage is the hash of its inputs and settings. It is
+# rewritten only when that hash changes, so a stage reruns only then.
+define signature
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(STAMPS)/$(1).new
+	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; fi
+endef
+
+# log and run time of a step
+define run
+	@mkdir -p $(TILE_DIR)/logs $(TILE_DIR)/reports
+	@echo "$(1)"
+	@start=$$(date +%s); \
+	if ! ( $(2) ) > $(TILE_DIR)/logs/$(1).log 2>&1; then tail -n 40 $(TILE_DIR)/logs/$(1).log; echo "$(1) failed, log in $(TILE_DIR)/logs/$(1).log"; exit 1; fi; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(TILE_DIR)/reports/$(1).time
+endef
+
+COMMON_TCL := flow/scripts/tile_common.tcl
+
+# synthesis
+$(STAMPS)/synth.sha: FORCE
+	$(call signature,synth,$(TILE_RTL) flow/tile/config.mk flow/common.mk constraints/tile/func.sdc,$(DONT_USE))
+
+$(TILE_DIR)/synth.odb: $(STAMPS)/synth.sha
+	rm -rf $(ORFS_WORK)
+	$(call run,synth,$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk WORK_HOME=$(ORFS_WORK) \
+	  NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(DONT_USE)' synth)
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(TILE_DIR)/1_synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	cp $(ORFS_WORK)/reports/asap7/cgra_tile/base/synth_stat.txt $(TILE_DIR)/reports/synth_stat.txt
+
+tile-synth: $(TILE_DIR)/synth.odb
+
+# floorplan, pins and taps
+$(STAMPS)/floorplan.sha: $(TILE_DIR)/synth.odb FORCE
+	$(call signature,floorplan,$< flow/scripts/tile_floorplan.tcl $(COMMON_TCL) constraints/tile/func.sdc,$(TAP_CELL) $(TIE_CELL_LOW) $(TIE_CELL_HIGH))
+
+$(TILE_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call run,floorplan,$(OPENROAD) flow/scripts/tile_floorplan.tcl)
+
+tile-floorplan: $(TILE_DIR)/floorplan.odb
+
+# power grid
+$(STAMPS)/pdn.sha: $(TILE_DIR)/floorplan.odb FORCE
+	$(call signature,pdn,$< flow/scripts/tile_pdn.tcl $(COMMON_TCL))
+
+$(TILE_DIR)/pdn.odb: $(STAMPS)/pdn.sha
+	$(call run,pdn,$(OPENROAD) flow/scripts/tile_pdn.tcl)
+
+tile-pdn: $(TILE_DIR)/pdn.odb
+
+# scan flops
+$(STAMPS)/scan.sha: $(TILE_DIR)/pdn.odb FORCE
+	$(call signature,scan,$< flow/scripts/scan_replace.tcl $(COMMON_TCL))
+
+$(TILE_DIR)/scan.odb: $(STAMPS)/scan.sha
+	$(call run,scan,$(OPENROAD) flow/scripts/scan_replace.tcl)
+
+tile-scan: $(TILE_DIR)/scan.odb
+
+# placement
+$(STAMPS)/place.sha: $(TILE_DIR)/scan.odb FORCE
+	$(call signature,place,$< flow/scripts/place.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc,$(DONT_USE))
+
+$(TILE_DIR)/placed.odb: $(STAMPS)/place.sha
+	$(call run,place,$(OPENROAD) flow/scripts/place.tcl)
+
+tile-place: $(TILE_DIR)/placed.odb
+
+# checks
+tile-check: $(TILE_DIR)/floorplan.odb $(TILE_DIR)/placed.odb
+	$(call run,check_func,MODE=func $(OPENROAD) flow/scripts/tile_checks.tcl)
+	$(call run,check_shift,MODE=shift $(OPENROAD) flow/scripts/tile_checks.tcl)
+	$(ODB_PYTHON) scripts/check_floorplan.py $(TILE_DIR)/floorplan.odb $(TILE_DIR)/placed.odb
+
+# the floorplan check must reject a tile with one pin moved
+tile-check-bad: $(TILE_DIR)/floorplan.odb $(TILE_DIR)/placed.odb
+	@mkdir -p $(TILE_DIR)/bad
+	$(ODB_PYTHON) tests/cases/floorplan_bad/move_pin.py $(TILE_DIR)/placed.odb $(TILE_DIR)/bad/placed.odb
+	@if $(ODB_PYTHON) scripts/check_floorplan.py $(TILE_DIR)/floorplan.odb $(TILE_DIR)/bad/placed.odb > $(TILE_DIR)/bad/check.log 2>&1; then \
+	  echo "check_floorplan passed a moved pin"; exit 1; fi
+	@grep -F -f tests/cases/floorplan_bad/expected.txt $(TILE_DIR)/bad/check.log
+	@echo "check_floorplan rejects the moved pin"
+
+# early sign-off of the placed tile, at best SIGNOFF PARTIAL
+tile-early: $(TILE_DIR)/placed.odb
+	$(call run,early,signoff run signoff/cgra_tile.toml --early $< --out build/signoff/cgra_tile.early)
+	@grep -E '^(FAIL|SIGNOFF) ' $(TILE_DIR)/logs/early.log
+
+ci-tile: tile-check tile-check-bad tile-early
+
+FORCE:
+
+include flow/top/top.mk
+
+# continuous integration
+# The function checks of both levels and the tile flow run side by side; the
+# thread counts add up to the 15 cores of the build machine.
+SIGNOFF_CORES ?= 4
+FUNCTION_CHECKS := lock,design,bench,mutants
+
+.PHONY: ci ci-model ci-function-top ci-function-tile ci-flow top-early
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+	python3 model/make_cases.py --output build/cases
+	diff -r -x README.rst -x floorplan_bad build/cases tests/cases
+	@echo "committed vectors equal the model's"
+
+ci-function-top:
+	signoff run signoff/cgra_top.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES)
+
+ci-function-tile:
+	signoff run signoff/cgra_tile.toml --only $(FUNCTION_CHECKS) -j $(SIGNOFF_CORES)
+
+top-early: $(TOP_DIR)/synth.v $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
+	signoff run signoff/cgra_top.toml --early $(TOP_DIR)/synth.v --out build/signoff/cgra_top.early
+
+ci-flow: ci-tile
+	$(MAKE) --no-print-directory top-early
+
+ci: ci-model
+	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-tile ci-flow
+
+# layout picture of the placed top for the README
+PICTURE_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_TAGS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(CURDIR)/$(TOP_TILE_LEF)
+
+picture: $(TOP_DIR)/placed.odb
+	@mkdir -p doc/images
+	echo 'read_db $(TOP_DIR)/placed.odb; write_def $(TOP_DIR)/placed.def' > $(TOP_DIR)/picture.tcl
+	openroad -no_splash -exit $(TOP_DIR)/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+	PICTURE_DEF=$(TOP_DIR)/placed.def PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_PNG=doc/images/placed.png PICTURE_SIZE=640 \
+	  $(PYTHON_EXE) scripts/layout_picture.py

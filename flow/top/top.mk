@@ -1,0 +1,134 @@
+TOP_DIR := build/top
+TOP_STAMPS := $(TOP_DIR)/stamps
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_ORFS_WORK := $(CURDIR)/$(TOP_DIR)/orfs
+TOP_ORFS_RESULTS := $(TOP_ORFS_WORK)/results/asap7/cgra_top/base
+TOP_ORFS_REPORTS := $(TOP_ORFS_WORK)/reports/asap7/cgra_top/base
+TOP_OPENROAD := openroad -no_splash -no_init -threads $(THREADS) -exit
+
+# tile views
+# The abstract comes from the newest tile database, so that floorplan trials
+# can start from the tile's floorplan. The timing models need placement.
+TILE_STAGES := placed scan pdn floorplan
+TILE_ABSTRACT_DB ?= $(firstword $(wildcard $(foreach stage,$(TILE_STAGES),build/tile/$(stage).odb)))
+TILE_PLACED_DB ?= build/tile/placed.odb
+TILE_HAS_TREE ?= 0
+TOP_TILE_LEF := $(TOP_VIEWS)/cgra_tile.lef
+TOP_TILE_LIBS := $(TOP_VIEWS)/cgra_tile_ss.lib $(TOP_VIEWS)/cgra_tile_tt.lib $(TOP_VIEWS)/cgra_tile_ff.lib
+
+TOP_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_TAGS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(CURDIR)/$(TOP_TILE_LEF)
+
+# signals route on M2 to M7, with M1 inside the cells, and M8 and M9 carry
+# power only
+TOP_LAYERS := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
+TOP_CELLS := $(TOP_LAYERS) TAP_CELL=TAPCELL_ASAP7_75t_$(firstword $(VT_TAGS)) \
+  TIE_CELL_LOW=TIELOx1_ASAP7_75t_$(firstword $(VT_TAGS)) \
+  TIE_CELL_HIGH=TIEHIx1_ASAP7_75t_$(firstword $(VT_TAGS))
+TOP_ENV := TOP_DIR=$(TOP_DIR) KIT_DIR=$(KIT_DIR) TOP_LEFS='$(TOP_LEFS)' \
+  SLOW_LIBS='$(SLOW_LIBS)' FAST_LIBS='$(FAST_LIBS)' DONT_USE='$(DONT_USE)' $(TOP_CELLS)
+
+# placement times the tiles by their models
+TOP_PLACE_ENV := TOP_DIR=$(TOP_DIR) KIT_DIR=$(KIT_DIR) DONT_USE='$(DONT_USE)' \
+  SLOW_LIBS='$(SLOW_LIBS) $(CURDIR)/$(TOP_VIEWS)/cgra_tile_ss.lib' \
+  FAST_LIBS='$(FAST_LIBS) $(CURDIR)/$(TOP_VIEWS)/cgra_tile_ff.lib'
+
+.PHONY: top-tile-views top-synth top-floorplan top-pdn top-scan top-place top-check
+
+# A stage's signature is the hash of its inputs and settings, rewritten only
+# when that hash changes, so a stage reruns only then.
+define top_signature
+	@mkdir -p $(TOP_STAMPS)
+	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(TOP_STAMPS)/$(1).new
+	@if cmp -s $(TOP_STAMPS)/$(1).new $(TOP_STAMPS)/$(1).sha; then rm $(TOP_STAMPS)/$(1).new; else mv $(TOP_STAMPS)/$(1).new $(TOP_STAMPS)/$(1).sha; fi
+endef
+
+define top_run
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@echo "top $(1)"
+	@start=$$(date +%s); \
+	if ! ( $(2) ) > $(TOP_DIR)/logs/$(1).log 2>&1; then tail -40 $(TOP_DIR)/logs/$(1).log; echo "top $(1) failed, log in $(TOP_DIR)/logs/$(1).log"; exit 1; fi; \
+	echo "top $(1) $$(( $$(date +%s) - start )) s" | tee $(TOP_DIR)/reports/$(1).time
+endef
+
+# tile views
+$(TOP_STAMPS)/views_lef.sha: FORCE
+	@test -n "$(TILE_ABSTRACT_DB)" || { echo "no tile database under build/tile: run make tile-floorplan"; exit 1; }
+	$(call top_signature,views_lef,$(TILE_ABSTRACT_DB) flow/scripts/top_views.tcl)
+
+$(TOP_TILE_LEF): $(TOP_STAMPS)/views_lef.sha
+	$(call top_run,views_lef,VIEW=lef TILE_DB=$(TILE_ABSTRACT_DB) VIEW_FILE=$@ $(TOP_OPENROAD) flow/scripts/top_views.tcl)
+
+$(TOP_STAMPS)/views_lib.sha: FORCE
+	@test -f $(TILE_PLACED_DB) || { echo "no $(TILE_PLACED_DB): run make tile-place"; exit 1; }
+	$(call top_signature,views_lib,$(TILE_PLACED_DB) flow/scripts/top_views.tcl constraints/tile/func.sdc,$(TILE_HAS_TREE))
+
+$(TOP_VIEWS)/cgra_tile_ss.lib: $(TOP_STAMPS)/views_lib.sha
+	$(call top_run,views_ss,VIEW=ss TILE_DB=$(TILE_PLACED_DB) TILE_HAS_TREE=$(TILE_HAS_TREE) VIEW_FILE=$@ KIT_DIR=$(KIT_DIR) VIEW_LIBS='$(SLOW_LIBS)' $(TOP_OPENROAD) flow/scripts/top_views.tcl)
+
+$(TOP_VIEWS)/cgra_tile_ff.lib: $(TOP_STAMPS)/views_lib.sha
+	$(call top_run,views_ff,VIEW=ff TILE_DB=$(TILE_PLACED_DB) TILE_HAS_TREE=$(TILE_HAS_TREE) VIEW_FILE=$@ KIT_DIR=$(KIT_DIR) VIEW_LIBS='$(FAST_LIBS)' $(TOP_OPENROAD) flow/scripts/top_views.tcl)
+
+$(TOP_VIEWS)/cgra_tile_tt.lib: $(TOP_STAMPS)/views_lib.sha
+	$(call top_run,views_tt,VIEW=tt TILE_DB=$(TILE_PLACED_DB) TILE_HAS_TREE=$(TILE_HAS_TREE) VIEW_FILE=$@ KIT_DIR=$(KIT_DIR) VIEW_LIBS='$(TYPICAL_LIBS)' $(TOP_OPENROAD) flow/scripts/top_views.tcl)
+
+top-tile-views: $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
+
+# synthesis
+# ORFS runs Yosys only. The tile is a black box, so the netlist needs no view.
+$(TOP_STAMPS)/synth.sha: FORCE
+	$(call top_signature,synth,$(wildcard rtl/*.sv) flow/top/config.mk flow/common.mk constraints/top/func.sdc,$(DONT_USE))
+
+$(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.sha
+	rm -rf $(TOP_ORFS_WORK)
+	$(call top_run,synth,$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_ORFS_WORK) \
+	  NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(DONT_USE)' $(TOP_ORFS_RESULTS)/1_2_yosys.v)
+	cp $(TOP_ORFS_REPORTS)/synth_stat.txt $(TOP_DIR)/reports/synth_stat.txt
+	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
+
+top-synth: $(TOP_DIR)/synth.v
+
+# floorplan, tiles, pins, strips and taps
+$(TOP_STAMPS)/floorplan.sha: $(TOP_DIR)/synth.v $(TOP_TILE_LEF) FORCE
+	$(call top_signature,floorplan,$(filter-out FORCE,$^) flow/scripts/top_floorplan.tcl flow/scripts/top_strips.tcl flow/scripts/tile_common.tcl,$(TOP_CELLS))
+
+$(TOP_DIR)/floorplan.odb: $(TOP_STAMPS)/floorplan.sha
+	$(call top_run,floorplan,$(TOP_ENV) $(TOP_OPENROAD) flow/scripts/top_floorplan.tcl)
+
+top-floorplan: $(TOP_DIR)/floorplan.odb
+
+# power grid and bumps
+$(TOP_STAMPS)/pdn.sha: $(TOP_DIR)/floorplan.odb FORCE
+	$(call top_signature,pdn,$(filter-out FORCE,$^) flow/scripts/top_pdn.tcl)
+
+$(TOP_DIR)/pdn.odb: $(TOP_STAMPS)/pdn.sha
+	$(call top_run,pdn,TOP_DIR=$(TOP_DIR) $(TOP_OPENROAD) flow/scripts/top_pdn.tcl)
+
+top-pdn: $(TOP_DIR)/pdn.odb
+
+# scan flops
+# The tile's swap script serves the top as it is, with TILE_DIR pointed at
+# the top's folder. The reset synchronizers are DFFASRHQN, which have no
+# scan twin, so they are left alone.
+$(TOP_STAMPS)/scan.sha: $(TOP_DIR)/pdn.odb FORCE
+	$(call top_signature,scan,$(filter-out FORCE,$^) flow/scripts/scan_replace.tcl flow/scripts/tile_common.tcl)
+
+$(TOP_DIR)/scan.odb: $(TOP_STAMPS)/scan.sha
+	$(call top_run,scan,TILE_DIR=$(TOP_DIR) $(TOP_OPENROAD) flow/scripts/scan_replace.tcl)
+
+top-scan: $(TOP_DIR)/scan.odb
+
+# placement and timing at SS
+$(TOP_STAMPS)/place.sha: $(TOP_DIR)/scan.odb $(TOP_TILE_LIBS) FORCE
+	$(call top_signature,place,$(filter-out FORCE,$^) flow/scripts/top_place.tcl flow/scripts/top_strips.tcl flow/scripts/tile_common.tcl constraints/top/func.sdc,$(DONT_USE))
+
+$(TOP_DIR)/placed.odb: $(TOP_STAMPS)/place.sha
+	$(call top_run,place,$(TOP_PLACE_ENV) $(TOP_OPENROAD) flow/scripts/top_place.tcl)
+
+top-place: $(TOP_DIR)/placed.odb
+
+# floorplan and scan checks
+top-check: $(TOP_DIR)/floorplan.odb $(TOP_DIR)/placed.odb
+	openroad -python -no_splash -exit scripts/check_top_floorplan.py $(TOP_DIR)/floorplan.odb $(TOP_DIR)/placed.odb
