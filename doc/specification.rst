@@ -734,6 +734,8 @@ The first synthesis of the tile (ORFS synthesis for asap7 at SS, with the
 tile's own settings) gave the counts below, buffers included. The context
 store costs about 90 cells a context, so no depth in the range reaches the
 planned 23,000 cells. ``CONTEXTS`` is set to 24, the depth nearest to it.
+With the registered register-file read port the tile synthesizes to 18,742
+cells at 24 contexts.
 
 .. list-table::
    :header-rows: 1
@@ -780,5 +782,48 @@ east, and the register port, loader and sequencer on the south. The die's
 aspect ratio is 1.0 to 1.2. Signals route on M1 to M7, and M8 and M9 carry
 power only, with M7 straps landing on the tiles' M6 pins.
 
+.. list-table:: Derived floorplan sizes (CONTEXTS 24)
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - tile side
+     - 71.28 um
+     - synthesized cell area at 58%, rounded to rows and M4 tracks
+   * - grid pitch
+     - 77.76 um
+     - 9 x 8.64 um, the smallest multiple that leaves a channel of 3 um or more
+   * - channel
+     - 6.48 um
+     - pitch less tile side
+   * - array origin
+     - (17.28, 17.28) um
+     - multiples of 8.64 um, clear of the strips
+   * - die
+     - 336.96 x 328.32 um
+     - array plus strips sized at 50% density from their own cells
+   * - aspect ratio
+     - 1.026
+     -
+
 The static IR drop budget of 3% per rail is split into 1.0% inside the tile
-and 2.0% at the top.
+and 2.0% at the top. The top's grid is fed from bumps over M9 on a square
+45.36 um pitch for each rail, with VSS offset from VDD by half a pitch in
+both directions.
+
+.. list-table:: Bump positions
+   :header-rows: 1
+
+   * - rail
+     - x (um)
+     - y (um)
+     - count
+   * - VDD
+     - 26.76 + 45.36 i, i = 0 to 6
+     - 16.74 + 45.36 j, j = 0 to 6
+     - 49
+   * - VSS
+     - 49.44 + 45.36 i, i = 0 to 6
+     - 39.42 + 45.36 j, j = 0 to 6
+     - 49

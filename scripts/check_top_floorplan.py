@@ -245,6 +245,8 @@ def main():
 
     db, block = load(sys.argv[2])
     grid = tiles(block)
+    check_grid(block, dbu, grid)
+    check_facing(grid)
     boxes = strip_boxes(block)
     check_layers(db, block)
     check_placement(block, boxes, grid)

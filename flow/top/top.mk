@@ -132,3 +132,12 @@ top-place: $(TOP_DIR)/placed.odb
 # floorplan and scan checks
 top-check: $(TOP_DIR)/floorplan.odb $(TOP_DIR)/placed.odb
 	openroad -python -no_splash -exit scripts/check_top_floorplan.py $(TOP_DIR)/floorplan.odb $(TOP_DIR)/placed.odb
+
+# the floorplan check must reject a top with one tile off the grid
+top-check-bad: $(TOP_DIR)/floorplan.odb $(TOP_DIR)/placed.odb
+	@mkdir -p $(TOP_DIR)/bad
+	openroad -python -no_splash -exit tests/cases/top_floorplan_bad/move_tile.py $(TOP_DIR)/placed.odb $(TOP_DIR)/bad/placed.odb
+	@if openroad -python -no_splash -exit scripts/check_top_floorplan.py $(TOP_DIR)/floorplan.odb $(TOP_DIR)/bad/placed.odb > $(TOP_DIR)/bad/check.log 2>&1; then \
+	  echo "check_top_floorplan passed a tile off the grid"; exit 1; fi
+	@grep -F "tile (1,2) is at" $(TOP_DIR)/bad/check.log
+	@echo "check_top_floorplan rejects the moved tile"
