@@ -143,14 +143,18 @@ ci-flow: ci-tile
 ci: ci-model
 	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-tile ci-flow
 
-# layout picture of the placed top for the README
-PICTURE_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,$(VT_TAGS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(CURDIR)/$(TOP_TILE_LEF)
+# layout pictures of the placed tile and top for the README
+CELL_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_TAGS),$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-picture: $(TOP_DIR)/placed.odb
-	@mkdir -p doc/images
-	echo 'read_db $(TOP_DIR)/placed.odb; write_def $(TOP_DIR)/placed.def' > $(TOP_DIR)/picture.tcl
-	openroad -no_splash -exit $(TOP_DIR)/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
-	PICTURE_DEF=$(TOP_DIR)/placed.def PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_PNG=doc/images/placed.png PICTURE_SIZE=640 \
+define picture
+	echo 'read_db $(1); write_def $(2).def' > $(2).tcl
+	openroad -no_splash -exit $(2).tcl > $(2).log 2>&1
+	PICTURE_DEF=$(2).def PICTURE_LEFS='$(3)' PICTURE_PNG=$(4) PICTURE_SIZE=400 \
 	  $(PYTHON_EXE) scripts/layout_picture.py
+endef
+
+picture: $(TILE_DIR)/placed.odb $(TOP_DIR)/placed.odb
+	@mkdir -p doc/images
+	$(call picture,$(TILE_DIR)/placed.odb,$(TILE_DIR)/picture,$(CELL_LEFS),doc/images/tile_placed.png)
+	$(call picture,$(TOP_DIR)/placed.odb,$(TOP_DIR)/picture,$(CELL_LEFS) $(CURDIR)/$(TOP_TILE_LEF),doc/images/top_placed.png)
