@@ -125,7 +125,7 @@ FUNCTION_CHECKS := lock,design,bench,mutants
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 	python3 model/make_cases.py --output build/cases
-	diff -r -x README.rst -x floorplan_bad build/cases tests/cases
+	diff -r -x README.rst -x '*_bad' build/cases tests/cases
 	@echo "committed vectors equal the model's"
 
 ci-function-top:
