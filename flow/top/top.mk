@@ -58,6 +58,7 @@ $(TOP_STAMPS)/views_lef.sha: FORCE
 	$(call top_signature,views_lef,$(TILE_ABSTRACT_DB) flow/scripts/top_views.tcl)
 
 $(TOP_TILE_LEF): $(TOP_STAMPS)/views_lef.sha
+	@mkdir -p $(TOP_VIEWS)
 	$(call top_run,views_lef,VIEW=lef TILE_DB=$(TILE_ABSTRACT_DB) VIEW_FILE=$@ $(TOP_OPENROAD) flow/scripts/top_views.tcl)
 
 $(TOP_STAMPS)/views_lib.sha: FORCE
@@ -65,12 +66,15 @@ $(TOP_STAMPS)/views_lib.sha: FORCE
 	$(call top_signature,views_lib,$(TILE_PLACED_DB) flow/scripts/top_views.tcl constraints/tile/func.sdc,$(TILE_HAS_TREE))
 
 $(TOP_VIEWS)/cgra_tile_ss.lib: $(TOP_STAMPS)/views_lib.sha
+	@mkdir -p $(TOP_VIEWS)
 	$(call top_run,views_ss,VIEW=ss TILE_DB=$(TILE_PLACED_DB) TILE_HAS_TREE=$(TILE_HAS_TREE) VIEW_FILE=$@ KIT_DIR=$(KIT_DIR) VIEW_LIBS='$(SLOW_LIBS)' $(TOP_OPENROAD) flow/scripts/top_views.tcl)
 
 $(TOP_VIEWS)/cgra_tile_ff.lib: $(TOP_STAMPS)/views_lib.sha
+	@mkdir -p $(TOP_VIEWS)
 	$(call top_run,views_ff,VIEW=ff TILE_DB=$(TILE_PLACED_DB) TILE_HAS_TREE=$(TILE_HAS_TREE) VIEW_FILE=$@ KIT_DIR=$(KIT_DIR) VIEW_LIBS='$(FAST_LIBS)' $(TOP_OPENROAD) flow/scripts/top_views.tcl)
 
 $(TOP_VIEWS)/cgra_tile_tt.lib: $(TOP_STAMPS)/views_lib.sha
+	@mkdir -p $(TOP_VIEWS)
 	$(call top_run,views_tt,VIEW=tt TILE_DB=$(TILE_PLACED_DB) TILE_HAS_TREE=$(TILE_HAS_TREE) VIEW_FILE=$@ KIT_DIR=$(KIT_DIR) VIEW_LIBS='$(TYPICAL_LIBS)' $(TOP_OPENROAD) flow/scripts/top_views.tcl)
 
 top-tile-views: $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
