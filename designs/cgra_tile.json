@@ -57,7 +57,8 @@
       "+test=interleave +seed=2",
       "+test=restart +seed=4",
       "+test=stale +seed=6",
-      "+test=credit_skew +seed=2"
+      "+test=credit_skew +seed=2",
+      "+test=tiles +seed=8"
     ],
     "timescale": "1ns/1ps"
   },

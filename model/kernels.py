@@ -4,8 +4,8 @@ from dataclasses import dataclass, field
 from cgra_model import (
     ADD, CMP, CONTEXTS, CONTROL, COLUMNS, EAST, EAST_IN, FILL_COUNT, KERNEL_LENGTH, MAC, MACC,
     MAG, MUL, NOP, NORTH, NORTH_IN, REGFILE, RESULT, ROUTE0, ROUTE1, ROUTE2, ROUTE3, ROWS,
-    SEQUENCE, SOUTH, SOUTH_IN, START, STATUS, STOP, SUB, WEST, WEST_IN, ZERO, ContextWord,
-    context_writes, join, regfile_write, to_fixed,
+    SEQUENCE, SOUTH, SOUTH_IN, START, STATUS, STOP, SUB, TILES, WEST, WEST_IN, ZERO, ContextWord,
+    context_writes, join, regfile_write, tile_address, to_fixed,
 )
 
 # sources 11 to 15 select zero like source 0
@@ -57,6 +57,8 @@ class Kernel:
     words: dict = field(default_factory=dict)
     regfile: dict = field(default_factory=dict)
     prologue: "Kernel" = None
+    presets: tuple = ()
+    part_order: tuple = (0, 1, 2)
 
     def tile_words(self, row, column):
         return self.words.setdefault((row, column), [word()] * self.length)
@@ -68,11 +70,13 @@ class Kernel:
             writes += [(CONTROL, START), (CONTROL, STOP)]
             # a transfer without effect keeps the next load clear of the flush after STOP
             writes += [(STATUS, 0)]
+        writes += preset_writes(self.presets)
         for row in range(ROWS):
             for column in range(COLUMNS):
                 tile = row * COLUMNS + column
                 for context, value in enumerate(self.tile_words(row, column)):
-                    writes += context_writes(tile, context, value)
+                    parts = context_writes(tile, context, value)
+                    writes += [parts[index] for index in self.part_order]
         for (row, column), values in sorted(self.regfile.items()):
             for entry, value in enumerate(values):
                 writes.append(regfile_write(row * COLUMNS + column, entry, value))
@@ -90,6 +94,24 @@ class Kernel:
         for key, values in self.words.items():
             if len(values) != self.length:
                 raise ValueError(f"{self.name}: tile {key} has {len(values)} words")
+
+
+# Accumulator entries that a periodic kernel reads before it writes them are set
+# to zero by a one-context kernel, which is started and stopped once per entry.
+# Only the middle part of its word, which holds the entry, changes between runs.
+def preset_writes(entries):
+    writes = []
+    for index, entry in enumerate(entries):
+        value = word(opcode=MUL, accumulator=entry)
+        for tile in range(TILES):
+            if index == 0:
+                writes += context_writes(tile, 0, value)
+            else:
+                writes.append((tile_address(tile, 0x40), (value.pack() >> 32) & 0xFFFFFFFF))
+        if index == 0:
+            writes += [(SEQUENCE, 0), (KERNEL_LENGTH, 1), (FILL_COUNT, 0)]
+        writes += [(CONTROL, START), (CONTROL, STOP), (STATUS, 0)]
+    return writes
 
 
 def random_coefficient(rng, scale):
@@ -386,4 +408,92 @@ def sum_pairs():
         kernel.regfile[(row, 0)] = [0] * 8
         for column in range(1, COLUMNS):
             kernel.words[(row, column)] = [word(out={EAST: WEST_IN})] * PAIR_LENGTH
+    return kernel
+
+
+# tiles
+# Every tile runs one programme of 24 slots, delayed by one slot per column as the
+# samples move east. A tile holds a fresh sample in its west input register in the
+# odd slots of its programme and issues one operation there. In each even slot it
+# folds the result of the operation issued five slots earlier into one of two
+# observer entries as observer - result x 2^15, which is exact, so that every result
+# stays visible in the observers. The east links carry the samples in odd slots and
+# observer values towards the result lanes in even slots, from the column given by
+# TILES_SHIP. Every tile sends its result register north, south and west.
+
+TILES_LENGTH = 24
+TILES_FOLD_DELAY = 5
+
+# register-file entries: -1 for the fold, the gains of two running sums, and the
+# sum that ADD writes for MACC
+TILES_FOLD = 0
+TILES_GAINS = (1, 2)
+TILES_SUM = 3
+
+# accumulator entries: the observers, and the entries that are read before they
+# are written in each round
+TILES_OBSERVERS = (2, 3)
+TILES_PRESET = (0, 1, 2, 3, 4)
+
+# the first observer value that holds a fold of the first sample leaves in the
+# ninth PUSH slot
+TILES_FILL = 8
+
+# route-through register 3 takes the north input for the comparison in the next slot
+TILES_NORTH_SLOT = 14
+
+# each word is loaded top part first, the other kernels load it low part first
+TILES_PART_ORDER = (2, 0, 1)
+
+# column whose observer value leaves in even slot 2n, three slots per column and
+# both observers from each
+TILES_SHIP = (0, 1, 2, 3, 1, 0, 3, 2, 2, 3, 0, 1)
+
+# operation of odd slot 2j + 1, and the kind of sample that the stimulus puts there,
+# folded into the observer of slot 2j + 1 + TILES_FOLD_DELAY
+TILES_OPERATIONS = (
+    dict(opcode=MUL, accumulator=6, a=WEST_IN, b=ROUTE0, goal="product"),
+    dict(opcode=MAC, accumulator=0, a=WEST_IN, b=REGFILE, rf_read=TILES_GAINS[0], goal="chain"),
+    dict(opcode=MAC, accumulator=6, a=WEST_IN, b=ROUTE1, goal="chain"),
+    dict(opcode=ADD, a=WEST_IN, b=ROUTE0, rf_write=TILES_SUM, goal="steer"),
+    dict(opcode=SUB, a=WEST_IN, b=ROUTE0, goal="steer"),
+    dict(opcode=MAC, accumulator=1, a=WEST_IN, b=REGFILE, rf_read=TILES_SUM, goal="chain"),
+    dict(opcode=MAG, a=WEST_IN, goal="magnitude"),
+    dict(opcode=CMP, a=ROUTE3, b=SOUTH_IN, goal="operand"),
+    dict(opcode=MACC, accumulator=7, a=WEST_IN, b=ROUTE0, c=REGFILE, rf_read=TILES_SUM,
+         goal="chain"),
+    dict(opcode=MAC, accumulator=7, a=WEST_IN, b=ROUTE1, goal="chain"),
+    dict(opcode=CMP, a=EAST_IN, b=WEST_IN, goal="small"),
+    dict(opcode=MAC, accumulator=4, a=WEST_IN, b=REGFILE, rf_read=TILES_GAINS[1], goal="chain"),
+)
+
+
+def tiles_observer(slot):
+    return TILES_OBSERVERS[(slot // 2) % 2]
+
+
+def tiles_word(column, slot):
+    out = {NORTH: RESULT, SOUTH: RESULT, WEST: RESULT}
+    if slot % 2:
+        settings = dict(TILES_OPERATIONS[slot // 2])
+        settings.pop("goal")
+        out[EAST] = WEST_IN
+        return word(out=out, route={0: WEST_IN, 1: ROUTE0, 2: RESULT, 3: ROUTE3}, **settings)
+    ship = TILES_SHIP[slot // 2]
+    out[EAST] = RESULT if ship == column else WEST_IN if ship < column else ZERO
+    route = {0: ROUTE0, 1: ROUTE1, 2: ROUTE2, 3: NORTH_IN if slot == TILES_NORTH_SLOT else ROUTE3}
+    return word(out=out, a=ROUTE2, b=REGFILE, route=route, opcode=MAC,
+                accumulator=tiles_observer(slot), rf_read=TILES_FOLD)
+
+
+def tiles(regfiles):
+    length = TILES_LENGTH
+    sequence = [(context % 2 == 0, context % 2 == 1) for context in range(length)]
+    kernel = Kernel("tiles", length, TILES_FILL, sequence, presets=TILES_PRESET,
+                    part_order=TILES_PART_ORDER)
+    for row in range(ROWS):
+        for column in range(COLUMNS):
+            kernel.regfile[(row, column)] = list(regfiles[row])
+            kernel.words[(row, column)] = [tiles_word(column, (context - column) % length)
+                                           for context in range(length)]
     return kernel

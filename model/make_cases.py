@@ -97,6 +97,245 @@ def arith_sets(seed):
     return sets
 
 
+# tiles stimulus
+# The four tiles of a row run one programme on the same lane, so each lane is
+# designed against a model of its row. Each operation gets a sample for its goal:
+# products that land next to the rounding tie, running sums that change sign, sums
+# and differences that cross zero with long carry runs, and magnitudes whose parts
+# add to a power of two. Of the samples that meet the goal, one is taken that keeps
+# both observers within TILES_LIMIT, so that no observer value on a result lane
+# saturates. The row model leaves out the comparisons of other tiles' values,
+# which move an observer by one lsb at most.
+
+TILES_ROUNDS = 150
+TILES_SEED = 20
+TILES_LIMIT = model.to_fixed(0.6)
+LOW = 0x7FFF
+
+
+def tiles_regfiles(rng):
+    regfiles = []
+    for _ in range(model.ROWS):
+        gains = [cx(2 * rng.randrange(0x1000, 0x3000) + 1, 2 * rng.randrange(-0x3000, -0x1000)),
+                 cx(2 * rng.randrange(-0x3000, -0x1000), 2 * rng.randrange(0x1000, 0x3000) + 1)]
+        total = cx(rng.randrange(-0x2000, 0x2000), rng.randrange(-0x2000, 0x2000))
+        regfiles.append([cx(MINUS_ONE, 0), *gains, total])
+    return regfiles
+
+
+def clamp(value):
+    return max(MINUS_ONE, min(PLUS_ONE, value))
+
+
+def tie_target(rng):
+    offset = rng.choice((0, 0, 1, -1, rng.randint(2, 31), -rng.randint(2, 31)))
+    return (0x4000 + offset) & LOW
+
+
+# multiplicands a for which the low 15 bits of base + a x multiplier hit the targets,
+# in both parts when the determinant of the multiplier is odd, else in the Q part
+def solve_low(base, multiplier, targets, rng):
+    b_i, b_q = model.parts(multiplier)
+    p_i = (targets[0] - base[0]) & LOW
+    p_q = (targets[1] - base[1]) & LOW
+    determinant = b_i * b_i + b_q * b_q
+    if determinant & 1:
+        inverse = pow(determinant, -1, 1 << 15)
+        a_i = (b_i * p_i + b_q * p_q) * inverse & LOW
+        a_q = (b_i * p_q - b_q * p_i) * inverse & LOW
+    elif b_i & 1:
+        a_i = rng.getrandbits(15)
+        a_q = (p_q - a_i * b_q) * pow(b_i, -1, 1 << 15) & LOW
+    elif b_q & 1:
+        a_q = rng.getrandbits(15)
+        a_i = (p_q - a_q * b_i) * pow(b_q, -1, 1 << 15) & LOW
+    else:
+        return []
+    return [cx(a_i - 0x8000 * high_i, a_q - 0x8000 * high_q)
+            for high_i in (0, 1) for high_q in (0, 1)]
+
+
+# the multiplicand that brings base + a x multiplier nearest the target
+def solve_total(base, multiplier, target):
+    b = complex(*model.parts(multiplier))
+    if b == 0:
+        return None
+    a = complex(target[0] - base[0], target[1] - base[1]) / b
+    return cx(clamp(round(a.real)), clamp(round(a.imag)))
+
+
+# longest run of carries in the 18-bit sums of the parts of a and b, or of a and -b
+def carry_run(a, b, subtract):
+    longest = 0
+    for first, second in zip(model.parts(a), model.parts(b)):
+        if subtract:
+            second, carry = ~second, 1
+        else:
+            carry = 0
+        total = (first & 0x3FFFF) + (second & 0x3FFFF) + carry
+        carries = (total ^ first ^ second) & 0x3FFFF
+        longest = max(longest, max(len(run) for run in f"{carries:018b}".split("0")))
+    return longest
+
+
+def crossing_target(base, rng):
+    target = []
+    for part in base:
+        size = int(rng.uniform(0.5, 1.0) * (1 << rng.randint(8, 28)))
+        sign = -1 if part > 0 else 1 if part < 0 else rng.choice((-1, 1))
+        target.append(sign * size)
+    return target
+
+
+def magnitude_sample(rng):
+    kind = rng.random()
+    if kind < 0.15:
+        values = [MINUS_ONE, rng.randrange(MINUS_ONE, PLUS_ONE + 1)]
+    elif kind < 0.25:
+        values = [rng.randrange(MINUS_ONE, PLUS_ONE + 1) for _ in range(2)]
+    else:
+        bits = rng.choice((4, 8, 11, 12, 12, 13, 13, 14, 14, 15))
+        first = rng.randint(1, (1 << bits) - 1)
+        values = [(1 << bits) - first, first]
+        values = [value * rng.choice((-1, 1)) for value in values]
+    rng.shuffle(values)
+    return cx(*values)
+
+
+class TilesLane:
+    def __init__(self, rng, regfile):
+        self.rng = rng
+        self.regfile = dict(enumerate(regfile))
+        self.route = [0, 0]
+        self.accumulators = {entry: (0, 0) for entry in kernels.TILES_PRESET}
+        self.observers = {entry: (0, 0) for entry in kernels.TILES_OBSERVERS}
+        self.samples = []
+        self.history = []
+        self.writes = []
+
+    def operand(self, code, operation, sample):
+        if code == model.WEST_IN:
+            return sample
+        if code == model.ROUTE0:
+            return self.route[0]
+        if code == model.ROUTE1:
+            return self.route[1]
+        if code == model.REGFILE:
+            return self.regfile[operation["rf_read"]]
+        if code == model.ZERO:
+            return 0
+        return None
+
+    def outcome(self, operation, sample):
+        opcode = operation["opcode"]
+        a, b, c = (self.operand(operation.get(name, model.ZERO), operation, sample)
+                   for name in ("a", "b", "c"))
+        if opcode not in model.MULTIPLIES:
+            if a is None or b is None:
+                return None, None
+            return model.alu(opcode, a, b), None
+        if opcode == model.MUL:
+            base = (0, 0)
+        elif opcode == model.MAC:
+            base = self.accumulators[operation["accumulator"]]
+        else:
+            base = tuple(part << 15 for part in model.parts(c))
+        product = model.complex_product(a, b)
+        total = tuple(model.wrap40(x + y) for x, y in zip(base, product))
+        return model.join(model.round_part(total[0]), model.round_part(total[1])), total
+
+    def base(self, operation):
+        opcode = operation["opcode"]
+        if opcode == model.MAC:
+            return self.accumulators[operation["accumulator"]]
+        if opcode == model.MACC:
+            return tuple(part << 15 for part in model.parts(self.regfile[operation["rf_read"]]))
+        return (0, 0)
+
+    def candidates(self, operation, observer):
+        rng = self.rng
+        goal = operation["goal"]
+        if goal in ("product", "chain"):
+            base = self.base(operation)
+            multiplier = self.operand(operation["b"], operation, None)
+            found = []
+            for _ in range(3):
+                found += solve_low(base, multiplier, (tie_target(rng), tie_target(rng)), rng)
+            for _ in range(3):
+                value = solve_total(base, multiplier, crossing_target(base, rng))
+                if value is not None:
+                    found.append(value)
+            return found + [rng.getrandbits(32)]
+        if goal == "steer":
+            other = model.parts(self.route[0])
+            found = []
+            for spread in (0, 0x100, 0x800, 0x800, 0x2000, 0x2000, 0x2000, 0x2000):
+                remainder = [rng.randint(-spread, spread) for _ in range(2)]
+                result = [clamp(held - rest) for held, rest in zip(observer, remainder)]
+                if operation["opcode"] == model.ADD:
+                    found.append(cx(*(clamp(r - b) for r, b in zip(result, other))))
+                else:
+                    found.append(cx(*(clamp(r + b) for r, b in zip(result, other))))
+            if rng.random() < 0.1:
+                found.append(cx(*(PLUS_ONE if b >= 0 else MINUS_ONE for b in other)))
+            return found
+        if goal == "magnitude":
+            return [magnitude_sample(rng) for _ in range(6)]
+        if goal == "small":
+            return [cx(rng.randint(-3, 3), rng.randint(-3, 3)) for _ in range(2)]
+        return [rng.getrandbits(32) for _ in range(2)]
+
+    def step(self, operation, observer_entry):
+        # a register-file write is read by the operations of slot s + 5 on, three steps later
+        for entry, value in [write[1:] for write in self.writes if write[0] == 0]:
+            self.regfile[entry] = value
+        self.writes = [(wait - 1, entry, value) for wait, entry, value in self.writes if wait]
+        observer = self.observers[observer_entry]
+        scored = []
+        for sample in self.candidates(operation, observer):
+            result, total = self.outcome(operation, sample)
+            after = observer if result is None else tuple(
+                held - part for held, part in zip(observer, model.parts(result)))
+            scored.append((max(abs(part) for part in after), sample, result, total, after))
+        feasible = [entry for entry in scored if entry[0] <= TILES_LIMIT]
+        if operation["goal"] == "steer":
+            subtract = operation["opcode"] == model.SUB
+            long_runs = [entry for entry in feasible
+                         if carry_run(entry[1], self.route[0], subtract) >= 14]
+            feasible = long_runs or feasible
+        _, sample, result, total, after = (self.rng.choice(feasible) if feasible
+                                           else min(scored, key=lambda entry: entry[0]))
+        if total is not None:
+            self.accumulators[operation["accumulator"]] = total
+        if "rf_write" in operation:
+            self.writes.append((2, operation["rf_write"], result))
+        self.observers[observer_entry] = after
+        self.history.append((operation, sample, result, total, after))
+        self.route = [sample, self.route[0]]
+        self.samples.append(sample)
+
+    def round(self):
+        for index, operation in enumerate(kernels.TILES_OPERATIONS):
+            slot = 2 * index + 1 + kernels.TILES_FOLD_DELAY
+            self.step(operation, kernels.tiles_observer(slot))
+
+
+def tiles_lanes(seed):
+    rng = random.Random(seed)
+    regfiles = tiles_regfiles(rng)
+    lanes = [TilesLane(random.Random(rng.getrandbits(32)), regfile) for regfile in regfiles]
+    for lane in lanes:
+        for _ in range(TILES_ROUNDS):
+            lane.round()
+    return regfiles, lanes
+
+
+def tiles_case(seed):
+    regfiles, lanes = tiles_lanes(seed)
+    samples = [list(values) for values in zip(*(lane.samples for lane in lanes))]
+    return kernels.tiles(regfiles), samples
+
+
 def interleave_length(requested):
     length = min(requested, model.CONTEXTS)
     if length != requested:
@@ -141,6 +380,13 @@ def cases():
         Case("sum_pairs", kernels.sum_pairs(), random_sets(19, 12 * 40 + 7),
              "sum of two sets for 6 channels per lane, 12 contexts, PUSH in 6",
              "drain rule with takes and pushes that differ, ending inside a round"),
+        Case("tiles", *tiles_case(TILES_SEED),
+             "one programme in every tile, results folded into two observer entries, "
+             "24 contexts",
+             "MUL, MAC, MACC, ADD, SUB, CMP and MAG in all 16 tiles on samples made for "
+             "long carry runs and rounding ties, every input register and accumulator "
+             "entries 0 to 4, 6 and 7 of every tile",
+             ROUNDING_EVENTS),
     ]
 
 
@@ -228,6 +474,10 @@ def write_readme(path, rows, notes):
         "The setup of ``arith`` contains a START, a STOP and a STATUS write of zero. The",
         "first START runs a one-context kernel that presets the accumulator entry used",
         "by the wrap test, because a periodic kernel cannot give it a defined start.",
+        "The setup of ``tiles`` begins with five such runs, which set accumulator",
+        "entries 0 to 4 of every tile to zero. Its result sets hold the two observer",
+        "entries of each tile, into which the results of all other operations are",
+        "folded, and stay within 0.6 of full scale.",
         "",
         *notes,
         ".. list-table::",

@@ -1180,6 +1180,14 @@ module cgra_top_tb;
       register_write_held(tile_address(4 * row + 3, 224 + entry), ~values[row]);
       load_context_held(4 * row + 3, 0, probe_word(entry));
     end
+
+    // reads of tile space, with random write data on the port, load nothing
+    for (int row = 0; row < 4; row++) begin
+      register_read(tile_address(4 * row + 3, 192 + entry), data);
+      register_read(tile_address(4 * row + 3, 64), data);
+    end
+    expect_state(STATE_STOPPED, FLAGS_NONE);
+
     register_write_held(ADDRESS_SEQUENCE, SEQUENCE_PUSH);
     register_write_held(ADDRESS_KERNEL_LENGTH, 32'd1);
     register_write_held(ADDRESS_FILL_COUNT, 32'd0);
@@ -1463,6 +1471,51 @@ module cgra_top_tb;
     run_case("interleave_24", 1'b1);
   endtask
 
+  // a DRAIN takes the sets that wait unclaimed when it is performed and none that
+  // the sender goes on to send, which stay for the next kernel
+  task automatic drain_with_late_sets();
+    logic [31:0] taken;
+    logic [31:0] pushed;
+    int sent_at_request;
+    int sent_at_ack;
+
+    // the result stream holds the array until the sample FIFO is full
+    prepare_pass_case(400);
+    case_name = "late_sets";
+    load_pass_kernel();
+    sender_idle_percent = 0;
+    start_streams();
+    ready_low = 1'b1;
+    register_write(ADDRESS_CONTROL, CONTROL_START);
+    wait_cycles(60);
+    sent_at_request = send_index;
+    register_write(ADDRESS_CONTROL, CONTROL_DRAIN);
+    sent_at_ack = send_index;
+    ready_low = 1'b0;
+    wait_state(STATE_STOPPED, FLAGS_NONE, 400);
+    sender_enable = 1'b0;
+    register_read(ADDRESS_SETS_TAKEN, taken);
+    register_read(ADDRESS_SETS_PUSHED, pushed);
+    $display("late_sets: %0d sets sent before DRAIN, %0d by its reg_ack, %0d taken, %0d sent in all",
+             sent_at_request, sent_at_ack, taken, send_index);
+    if (int'(taken) < sent_at_request || int'(taken) > sent_at_ack) begin
+      fail($sformatf("late_sets: SETS_TAKEN %0d, expected the %0d to %0d sets sent before DRAIN", taken, sent_at_request, sent_at_ack));
+    end
+    if (pushed != taken) begin
+      fail($sformatf("late_sets: SETS_PUSHED %0d, SETS_TAKEN %0d", pushed, taken));
+    end
+    if (send_index <= sent_at_ack) begin
+      fail("late_sets: no set was sent after DRAIN");
+    end
+    wait_received(int'(pushed));
+    wait_cycles(24);
+    if (receive_index != int'(pushed)) begin
+      fail($sformatf("late_sets: %0d result sets, SETS_PUSHED %0d", receive_index, pushed));
+    end
+    receiver_check = 1'b0;
+    take_leftovers(send_index - int'(taken));
+  endtask
+
   // sum_pairs writes the register file from the PE, regfile_fir loads its coefficients there
   task automatic test_restart();
     power_up();
@@ -1471,6 +1524,16 @@ module cgra_top_tb;
     load_case("regfile_fir");
     stop_case("regfile_fir", result_count / 2, 1'b1);
     run_case("drain_short", 1'b0);
+    drain_with_late_sets();
+  endtask
+
+  // every tile on one programme, with stalls from both streams
+  task automatic test_tiles();
+    power_up();
+    sender_delay = random_below(4);
+    sender_idle_percent = 65;
+    ready_percent = 35;
+    run_case("tiles", 1'b1);
   endtask
 
   // rf-writing operations frozen by a stall, then STOP, then a kernel whose coefficients sit in those entries
@@ -1607,6 +1670,7 @@ module cgra_top_tb;
       "restart": test_restart();
       "stale": test_stale();
       "credit_skew": test_credit_skew();
+      "tiles": test_tiles();
       default: give_up($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(40);

@@ -403,3 +403,81 @@ def test_committed_vectors_match_model(generated):
         lines = (folder / name / "results.hex").read_text().split("\n")
         values = [int(line, 16) for line in lines if line and not line.startswith("//")]
         assert values == [model.pack_set(lanes) for lanes in machine.results], name
+
+
+# tiles
+
+def test_tiles_ship_schedule():
+    for column in range(model.COLUMNS):
+        waves = [2 * index for index, ship in enumerate(kernels.TILES_SHIP) if ship == column]
+        assert len(waves) == 3
+        # the value leaving in slot k is the fold of slot k - 4
+        observers = {kernels.tiles_observer(wave - 4) for wave in waves}
+        assert observers == set(kernels.TILES_OBSERVERS)
+
+
+def test_tiles_words_follow_columns():
+    kernel = kernels.tiles([[0] * 4] * model.ROWS)
+    for row in range(model.ROWS):
+        for column in range(model.COLUMNS):
+            for context, value in enumerate(kernel.words[(row, column)]):
+                base = kernel.words[(row, 0)][(context - column) % kernels.TILES_LENGTH]
+                assert value.opcode == base.opcode and value.operand_a == base.operand_a
+                assert value.accumulator == base.accumulator and value.route == base.route
+
+
+@pytest.fixture(scope="module")
+def tiles_lanes():
+    return make_cases.tiles_lanes(make_cases.TILES_SEED)[1]
+
+
+def test_tiles_observers_on_lanes(generated, tiles_lanes):
+    case, machine = generated["tiles"]
+    # push slot, less the hops to column 3, the result latency and the fold delay,
+    # gives the odd slot of the last folded operation
+    latency = 4
+    drift = 0
+    for index, lanes in enumerate(machine.results):
+        slot = 2 * (case.kernel.fill + index) + 1 - (model.COLUMNS - 1) - latency
+        step = (slot - kernels.TILES_FOLD_DELAY - 1) // 2
+        if step >= len(tiles_lanes[0].history):
+            break
+        for row, lane in enumerate(tiles_lanes):
+            expected = lane.history[step][4]
+            got = parts(lanes[row])
+            assert max(abs(part) for part in got) < PLUS_ONE
+            drift = max(drift, max(abs(a - b) for a, b in zip(got, expected)))
+    # the comparisons of other tiles' values are not in the lane model
+    assert drift < 128
+
+
+def test_tiles_carry_runs(tiles_lanes):
+    assert make_cases.carry_run(cx(-5, 0x0FFF), cx(5, 1), False) == 17
+    assert make_cases.carry_run(cx(7, 0), cx(7, 0), True) == 18
+    for lane in tiles_lanes:
+        runs = {ADD: 0, SUB: 0, MAG: 0}
+        previous = 0
+        for operation, sample, *_ in lane.history:
+            opcode = operation["opcode"]
+            if opcode in (ADD, SUB):
+                runs[opcode] += make_cases.carry_run(sample, previous, opcode == SUB) >= 14
+            elif opcode == MAG:
+                size = sum(abs(part) for part in parts(sample))
+                runs[MAG] += size >= 1 << 13 and size & (size - 1) == 0
+            previous = sample
+        assert min(runs.values()) >= 40, runs
+
+
+def test_tiles_chains(tiles_lanes):
+    for lane in tiles_lanes:
+        ties = crossings = 0
+        last = {}
+        for operation, sample, result, total, after in lane.history:
+            if total is None:
+                continue
+            entry = operation["accumulator"]
+            ties += sum((part & 0x7FFF) == 0x4000 for part in total)
+            if entry in last and operation["opcode"] == MAC:
+                crossings += sum((old < 0) != (new < 0) for old, new in zip(last[entry], total))
+            last[entry] = total
+        assert ties >= 200 and crossings >= 500, (ties, crossings)
