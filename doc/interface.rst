@@ -233,7 +233,8 @@ STOP, DRAIN and START, and nothing if that command does not apply. A
 SEQUENCE write for a context at or above ``CONTEXTS`` is ignored without an
 error. A KERNEL_LENGTH write of 0 or above ``CONTEXTS`` is
 ignored and sets LOAD_ERROR. STATUS bits 8 and 9 are cleared by writing 1
-to them. After reset KERNEL_LENGTH is 1, FILL_COUNT is 0, SEQUENCE words are
+to them. Reads of SEQUENCE and TILE addresses return zero and load
+nothing. After reset KERNEL_LENGTH is 1, FILL_COUNT is 0, SEQUENCE words are
 0 and the tile contexts are undefined until loaded.
 
 Ordering
