@@ -25,7 +25,7 @@ run table).
      - serious
      - The register-file read port is crossbar source 10. The register file
        is written by the PE result under a context field or by the loader.
-     - run ``kernels``, case regfile_fir
+     - runs ``restart`` and ``stale``, case regfile_fir
    * - O2
      - At six channels per lane one PE needs six running sums. With one
        accumulator the only other path rounds to Q1.15 at every step
@@ -33,7 +33,8 @@ run table).
      - serious
      - An accumulator file of eight complex 40-bit entries, chosen by a
        context field and read and written inside the one-cycle loop.
-     - run ``interleave``, cases interleave_6 and interleave_24
+     - runs ``backpressure`` (case interleave_6) and ``interleave`` (case
+       interleave_24)
    * - O3, L2
      - After a start, periodic push flags pushed about 27 cycles of results
        that belong to no sample, and at the end the results in flight stayed
@@ -42,7 +43,7 @@ run table).
      - FILL_COUNT masks the first PUSH slots. DRAIN takes the sets already
        received, then runs on zero lanes until the push count after the last
        real set reaches FILL_COUNT.
-     - runs ``restart`` and ``kernels``, cases drain_short and sum_pairs
+     - run ``restart``, cases drain_short and sum_pairs
    * - O4, B2
      - The control path from the sequencer to the far tile was budgeted at
        835 ps, then 848 ps with derate and skew, over the 833 ps cycle.
@@ -148,7 +149,7 @@ run table).
      - serious
      - The drain ends on PUSH slots, FILL_COUNT of them after the last real
        set, with no taken minus pushed count.
-     - run ``kernels``, case sum_pairs
+     - run ``restart``, case sum_pairs
    * - C5
      - A reset of ``rst_n`` alone cleared the acknowledge of a performed
        START before the register port saw it. The request stayed high and
