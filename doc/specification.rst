@@ -612,8 +612,9 @@ Test
 Both levels have full scan. The tile has four chains (``scan_in[3:0]``,
 ``scan_out[3:0]``), stitched by placement. The top has nine chains. Chains 0
 to 7 are on ``clk`` and chain 8 on ``cfg_clk``. Top chain k (0 to 7) passes
-through the top's own ``clk`` flip-flops of its share and then through chain
-k mod 4 of the eight tiles in rows 2(k div 4) and 2(k div 4) + 1. The
+through chain k mod 4 of the eight tiles in rows 2(k div 4) and
+2(k div 4) + 1, entered from ``scan_in[k]`` as the RTL joins them, and then
+through the top's own ``clk`` flip-flops of its share to ``scan_out[k]``. The
 RTL declares the scan ports and ties the scan outputs low. The chains are
 inserted in the flow. Every clock gate takes ``scan_en`` as its test enable.
 

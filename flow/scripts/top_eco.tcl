@@ -1,264 +1,406 @@
 source [file dirname [info script]]/top_common.tcl
 source [file dirname [info script]]/top_clock.tcl
 
-# ECO on the routed top
-# Timing is repaired on the parasitics extracted from the routed wires, which
-# the global-route estimate of the route stage only approaches, most of all
-# on the long clock nets of the channels. New buffers are legalized with
-# every other cell locked, only the nets whose pins changed lose their wires,
-# and the router then completes those nets.
+# ECO on the routed top: threshold-voltage swaps only
+# Cells of one function and drive have the same outline and pins in every
+# flavor, so a swap moves no cell and no wire, and the routed layout and its
+# extracted parasitics stay as they are. An ECO that added buffers and
+# routed their nets again stopped in the router with DRT-1231 (runs of
+# a2bb1ad); this one needs no router.
+#
+# 1. Clock taps: the placement and global-route estimates of the clock
+#    nets run some 20% slow, and unevenly between taps (run top-route-2:
+#    the taps came out 1 to 20 ps before their target at SS on the
+#    extracted wires). Each tap's own buffers (its repeaters, its delay run
+#    and the tap buffer) change flavor until the tap's mean register arrival
+#    is nearest the tiles' at both corners.
+# 2. Clock slew: the driver of a clock pin over sign-off's limit at TT,
+#    less a margin, goes one flavor faster.
+# 3. Useful skew: a clock leaf whose registers miss setup and have hold and
+#    launch slack to spare takes a slower flavor, so that they capture later.
+# 4. Setup: the cells of each failing path go one flavor faster (R to L, L
+#    to SL) while the hold slack through them keeps a guard.
+# 5. Hold: the data cells of each failing hold path go one flavor slower
+#    (SL to L, L to R) while the setup slack through them keeps a guard.
+# Each swap after the first phase is kept only if the slack it guards holds.
+# Times are in ps, the unit of the libraries.
 
-# The route stage extracted its database in the session that wrote it.
-# Extraction drops the router's patches from the database in memory, so
-# this session extracts only after it has written its own. The parasitics
-# are read again after the constraints, whose port loads they then carry.
-# No estimate is made: the repairs then keep the extracted parasitics of
-# every net that they leave alone.
-open_top_stage route
+# The typical corner joins the two of the other stages for the clock slew
+# limit, which sign-off sets at TT.
+read_db $::env(TOP_DIR)/route.odb
+suppress_message STA 1212
+suppress_message STA 1111
+define_corners slow fast typical
+foreach corner {slow fast typical} variable {SLOW_LIBS FAST_LIBS TYPICAL_LIBS} {
+  foreach lib $::env($variable) {
+    read_liberty -corner $corner $lib
+  }
+}
+source $::env(KIT_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE)
 set ::clock_tree_built 1
 read_spef $::env(TOP_DIR)/route.spef
 read_top_constraints
 read_spef $::env(TOP_DIR)/route.spef
 set block [ord::get_db_block]
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 report_stage_timing eco_before "propagated clocks, extracted parasitics, before the ECO"
 
-# cells before the repair, by name, with their master
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-
-# clock balance on the extracted wires
-# The placement and global-route estimates of the clock nets run some 20%
-# slow, and unevenly between taps (run top-route-2: the taps came out 27 to
-# 100 ps before their target at SS). Each tap's delay run is set again here.
-proc tap_nets {tap} {
-  set block [ord::get_db_block]
-  set names [list clk_tap_$tap]
-  for {set index 1} {$index <= [delay_count $tap]} {incr index} {
-    lappend names clk_tap_${tap}_delay_$index
-  }
-  set nets {}
-  foreach name $names {
-    set inst [$block findInst $name]
-    lappend nets [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]
-  }
-  return $nets
-}
-
-clock_grid
-set taps [find_taps]
-find_members
-read_tile_insertion
-set arrival [measure]
-set rebalanced {}
-set clock_nets {}
-foreach tap $taps {
-  set count [delay_count $tap]
-  set better [best_count $arrival $tap $count [delay_step $tap]]
-  if {$better != $count} {
-    lappend clock_nets {*}[tap_nets $tap]
-    release_tap $tap
-    change_delay $tap $better
-    hold_tap $tap
-    lappend clock_nets {*}[tap_nets $tap]
-    lappend rebalanced "$tap $count to $better"
-  }
-}
-puts "delay runs changed: [expr {[llength $rebalanced] ? [join $rebalanced {, }] : {none}}]"
-
-# the changed runs on their extracted parasitics, new nets without wire
-if {[llength $rebalanced] > 0} {
-  read_spef $::env(TOP_DIR)/route.spef
-  set arrival [measure]
-}
-
-# useful skew at the ends of the input budgets
-# result_ready reaches the enables of the 128 result registers along the
-# east strip, through some 160 ps of fanout buffers, and misses its budget
-# by 10 to 30 ps on the extracted wires (run top-route-2). Each clock leaf
-# that feeds a register missing setup here gets one trim buffer in front of
-# it. The registers then sit nearer the mean of the port registers, and the
-# hold repair below takes the paths into them.
-set trim_cell BUFx4f
-set trim_leaves [dict create]
-set_case_analysis 0 [get_ports scan_en]
-foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max 0] {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
-  if {[is_register $inst]} {
-    set leaf [driver_inst [[$inst findITerm CLK] getNet]]
-    if {[is_buffer $leaf]} {
-      dict set trim_leaves [$leaf getName] 1
-    }
-  }
-}
-unset_case_analysis [get_ports scan_en]
-set trims 0
-foreach name [dict keys $trim_leaves] {
-  set leaf [$block findInst $name]
-  set input [$leaf findITerm A]
-  set feed [$input getNet]
-  set held [list [$feed isDoNotTouch] [$leaf isDoNotTouch]]
-  $feed setDoNotTouch 0
-  $leaf setDoNotTouch 0
-  lassign [center_of $leaf] x y
-  set net [clock_buffer clk_skew_[incr trims] $trim_cell $x $y $feed]
-  $input disconnect
-  $input connect $net
-  $feed setDoNotTouch [lindex $held 0]
-  $leaf setDoNotTouch [lindex $held 1]
-  hold_clock_buffer clk_skew_$trims
-  lappend clock_nets [$feed getName] [$net getName]
-}
-puts "trim buffers in front of $trims clock leaves"
-if {$trims > 0} {
-  read_spef $::env(TOP_DIR)/route.spef
-}
-
-# repair
-# Hold first at both corners, within the setup slack that each path has;
-# then setup, without removing buffers, so that no wire loses its driver.
-# A fresh session has no global routes: they are made again whole, and the
-# router then follows its guides only for the nets that lose their wires.
-remove_fillers
-global_route
-global_route -start_incremental
-repair_timing -hold -hold_margin 4
-repair_timing -setup -setup_margin 4 -skip_buffer_removal
-
-# cells added or changed in outline; a change of flavor keeps the outline
-# and the pins, and so the wires
-proc stem {master} {
-  regsub {_ASAP7_75t_(R|L|SL)$} $master {} stem
-  return $stem
-}
-set changed {}
-set added 0
-set resized 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $before $name]} {
-    lappend changed $inst
-    incr added
-  } elseif {[stem [dict get $before $name]] ne [stem $master]} {
-    lappend changed $inst
-    incr resized
-  }
-}
-puts "ECO: $added cells added, $resized resized"
-
-# legalization of the new and resized cells alone
-set locked {}
-set changed_names [dict create]
-foreach inst $changed {
-  dict set changed_names [$inst getName] 1
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-puts "[join_strips_by_place] repair buffers join the strips they stand in"
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# the nets of changed cells and of changed delay runs lose their wires
-set rerouted [dict create]
-foreach name $clock_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {$net ne "NULL"} {
-    dict set rerouted $name 1
-  }
-}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set rerouted [$net getName] 1
-  }
-}
-# The router stops with DRT-1231 on a pin whose access point a new
-# neighbour took, even on a net that was not touched (run top-route-2, the
-# scan enable of a loader register). The nets of every cell within 2 um of a
-# changed cell are routed again as well.
-set reach [dbu 2.0]
-set near 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $reach || [$other_box xMin] > [$box xMax] + $reach
-        || [$other_box yMax] < [$box yMin] - $reach || [$other_box yMin] > [$box yMax] + $reach} {
-      continue
-    }
-    if {[[$other getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} {
-        continue
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      dict set rerouted [$net getName] 1
-      incr near
-    }
-  }
-}
-puts "ECO: [dict size $rerouted] nets to route again, $near of them beside changed cells"
-global_route -end_incremental -congestion_report_file $::env(TOP_DIR)/reports/congestion_eco.rpt
-global_connect
-
-# fill again, then the router completes the open nets
-set fill_cells {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
-      lappend fill_cells [$master getName]
-    }
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-detailed_route -output_drc $::env(TOP_DIR)/reports/eco_drc.rpt -verbose 1
+set setup_target 4.0
+set hold_target 4.0
+set setup_guard 15.0
+set hold_guard 10.0
+set skew_hold 6.0
 
 set report [open $::env(TOP_DIR)/reports/eco.rpt w]
-puts $report "clock delay runs changed       [expr {[llength $rebalanced] ? [join $rebalanced {, }] : {none}}]"
-puts $report "clock leaves trimmed           $trims"
-puts $report "cells added                    $added"
-puts $report "cells resized                  $resized"
-puts $report "nets routed again              [dict size $rerouted]"
-set violations 0
-if {[file exists $::env(TOP_DIR)/reports/eco_drc.rpt]} {
-  set channel [open $::env(TOP_DIR)/reports/eco_drc.rpt]
-  set violations [regexp -all -line {violation type} [read $channel]]
-  close $channel
+proc note {text} {
+  puts $::report $text
+  puts $text
 }
-puts $report "detailed route violations      $violations"
+
+proc summary {label} {
+  note [format "%-12s setup WNS %6.1f ps TNS %8.1f ps (SS)  hold WNS %6.1f ps (FF) %6.1f ps (SS)  slew misses %d" \
+    $label [sta::worst_slack -corner slow -max] \
+    [sta::total_negative_slack -corner slow -max] \
+    [sta::worst_slack -corner fast -min] \
+    [sta::worst_slack -corner slow -min] \
+    [sta::max_slew_violation_count]]
+}
+
+# flavors
+proc flavor_of {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavor]} {
+    return [list $stem $flavor]
+  }
+  return {}
+}
+
+# the twin of an instance in another flavor, as a library cell, or nothing
+proc twin_cell {inst flavor} {
+  set parts [flavor_of [[$inst getMaster] getName]]
+  if {[llength $parts] == 0 || [lindex $parts 1] eq $flavor} {
+    return ""
+  }
+  set name [lindex $parts 0]$flavor
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]
+      || [$master getHeight] != [[$inst getMaster] getHeight]} {
+    return ""
+  }
+  set cell [get_lib_cells -quiet */$name]
+  if {[llength $cell] == 0} {
+    return ""
+  }
+  return [lindex $cell 0]
+}
+
+set slower [dict create SL L L R]
+set faster [dict create R L L SL]
+
+# The hand-placed clock buffers are held with dont_touch, which a swap
+# leaves as it was.
+proc replace {inst cell} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  replace_cell [get_cells [timer_name $inst]] $cell
+  $inst setDoNotTouch $held
+}
+
+set swaps [dict create]
+proc swap_to {inst cell reason} {
+  set from [[$inst getMaster] getName]
+  replace $inst $cell
+  puts $::report [format "  %-7s %-52s %-26s -> %s" $reason [$inst getName] $from [get_name $cell]]
+  dict incr ::swaps $reason
+}
+
+summary before
+
+# 1. clock taps
+clock_grid
+set ::taps [find_taps]
+find_members
+read_tile_insertion
+sta::find_requireds
+set arrival [measure]
+
+proc tap_cells {tap} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^clk_tap_${tap}(_delay_\[0-9\]+|_repeater_\[0-9\]+)?\$" [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc tap_error {tap base now} {
+  set worst 0.0
+  foreach scene {slow fast} {
+    set error [expr {[offset $::arrival $tap $scene] + [dict get $now $scene] - [dict get $base $scene]}]
+    set worst [expr {max($worst, abs($error))}]
+  }
+  return $worst
+}
+
+# The clock arrivals are read from the timer's graph, which a swap leaves
+# stale until the search runs again.
+proc tap_times {tap} {
+  sta::find_requireds
+  set times [dict create]
+  foreach scene {slow fast} {
+    dict set times $scene [pin_arrival clk_tap_$tap/Y $scene]
+  }
+  return $times
+}
+
+foreach tap $::taps {
+  set base [tap_times $tap]
+  set error [tap_error $tap $base $base]
+  set start $error
+  set moves 0
+  # Each round tries every cell of the tap in each other flavor and keeps
+  # the one swap that brings the tap nearest its target.
+  for {set round 0} {$round < 24} {incr round} {
+    set best ""
+    foreach inst [tap_cells $tap] {
+      set original [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+      foreach flavor {L R SL} {
+        set cell [twin_cell $inst $flavor]
+        if {$cell eq ""} {
+          continue
+        }
+        replace $inst $cell
+        set trial [tap_error $tap $base [tap_times $tap]]
+        replace $inst $original
+        if {$trial < $error - 0.5e-12 && ($best eq "" || $trial < [lindex $best 0])} {
+          set best [list $trial $inst $cell]
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    lassign $best error inst cell
+    swap_to $inst $cell tap
+    incr moves
+  }
+  note [format "tap %-12s offset %5.1f ps before, %5.1f ps after, %d swaps" $tap \
+    [time_ps $start] [time_ps $error] $moves]
+}
+sta::find_requireds
+set arrival [measure]
+summary taps
+
+# 2. clock slew at TT: the driver of each clock pin over the limit, less a
+# margin, goes one flavor faster
+set clock_slew_limit 56.0
+set typical [list [sta::find_scene typical]]
+proc typical_slew {pin} {
+  set worst 0.0
+  foreach vertex [[get_pins $pin] vertices] {
+    foreach edge {rise fall} {
+      set value [$vertex slew_scenes_string $edge $::typical max 0 3]
+      if {[string is double -strict $value]} {
+        set worst [expr {max($worst, $value)}]
+      }
+    }
+  }
+  return $worst
+}
+set slow_clock_pins 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[is_register $inst] || [string match ICG* $master]} {
+    set pin [timer_name $inst]/CLK
+  } elseif {[[$inst getMaster] isBlock]} {
+    set pin [timer_name $inst]/clk
+  } else {
+    continue
+  }
+  set slew [typical_slew $pin]
+  if {$slew <= $clock_slew_limit} {
+    continue
+  }
+  incr slow_clock_pins
+  set driver [driver_inst [[$inst findITerm [lindex [split $pin /] end]] getNet]]
+  set flavor [lindex [flavor_of [[$driver getMaster] getName]] 1]
+  if {![dict exists $faster $flavor] || [set cell [twin_cell $driver [dict get $faster $flavor]]] eq ""} {
+    note [format "clock pin %s: %.1f ps at TT, driver %s has no faster twin" $pin $slew [$driver getName]]
+    continue
+  }
+  swap_to $driver $cell slew
+  sta::find_requireds
+  note [format "clock pin %s: %.1f ps at TT, then %.1f ps" $pin $slew [typical_slew $pin]]
+}
+note "clock pins over $clock_slew_limit ps at TT: $slow_clock_pins"
+summary slew
+
+# 3. useful skew at the clock leaves of registers that miss setup
+proc worst_pin_slack {pins property} {
+  set worst 1e6
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc leaf_registers {leaf} {
+  set registers {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [is_register [$iterm getInst]]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  return $registers
+}
+
+set leaves [dict create]
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $setup_target] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+  if {![is_register $inst]} {
+    continue
+  }
+  set leaf [driver_inst [[$inst findITerm CLK] getNet]]
+  if {[is_buffer $leaf] && ![string match clk_tap_* [$leaf getName]]} {
+    dict set leaves [$leaf getName] $leaf
+  }
+}
+dict for {name leaf} $leaves {
+  set cell [twin_cell $leaf R]
+  if {$cell eq ""} {
+    continue
+  }
+  set data_in {}
+  set data_out {}
+  foreach register [leaf_registers $leaf] {
+    set name_t [timer_name $register]
+    lappend data_in {*}[get_pins -quiet $name_t/D] {*}[get_pins -quiet $name_t/SI]
+    lappend data_out {*}[get_pins -quiet $name_t/QN] {*}[get_pins -quiet $name_t/Q]
+  }
+  set original [lindex [get_lib_cells */[[$leaf getMaster] getName]] 0]
+  replace $leaf $cell
+  set hold [worst_pin_slack $data_in slack_min]
+  set launch [worst_pin_slack $data_out slack_max]
+  if {$hold < $skew_hold || $launch < $setup_guard} {
+    replace $leaf $original
+    note [format "leaf %-44s kept: hold %.1f ps, launch %.1f ps with the slower flavor" $name $hold $launch]
+    continue
+  }
+  puts $::report [format "  %-7s %-52s %-26s -> %s" skew [$leaf getName] [get_name $original] [get_name $cell]]
+  dict incr ::swaps skew
+}
+summary skew
+
+# cells of the worst path to each endpoint under a slack, clock paths left out
+proc data_cells {side scene limit} {
+  set cells [dict create]
+  foreach path [find_timing_paths -path_delay $side -scenes $scene -group_path_count 2000 \
+      -endpoint_path_count 1 -slack_max $limit] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[string match ICG* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      dict set cells [get_full_name $cell] $inst
+    }
+  }
+  return $cells
+}
+
+proc cell_slack {inst property} {
+  return [worst_pin_slack [get_pins -quiet -of_objects [get_cells [timer_name $inst]] \
+    -filter "direction==output"] $property]
+}
+
+# 4. setup
+for {set round 1} {$round <= 8} {incr round} {
+  set cells [data_cells max slow $setup_target]
+  if {[dict size $cells] == 0} {
+    break
+  }
+  set changed 0
+  dict for {name inst} $cells {
+    set flavor [lindex [flavor_of [[$inst getMaster] getName]] 1]
+    if {![dict exists $faster $flavor]} {
+      continue
+    }
+    set cell [twin_cell $inst [dict get $faster $flavor]]
+    if {$cell eq "" || [cell_slack $inst slack_min] < $hold_guard} {
+      continue
+    }
+    set original [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+    replace $inst $cell
+    if {[cell_slack $inst slack_min] < $hold_target} {
+      replace $inst $original
+      continue
+    }
+    puts $::report [format "  %-7s %-52s %-26s -> %s" setup [$inst getName] [get_name $original] [get_name $cell]]
+    dict incr ::swaps setup
+    incr changed
+  }
+  note "setup round $round: [dict size $cells] cells on paths under $setup_target ps, $changed swapped"
+  if {$changed == 0} {
+    break
+  }
+}
+summary setup
+
+# 5. hold, at both corners
+for {set round 1} {$round <= 8} {incr round} {
+  set cells [data_cells min fast $hold_target]
+  dict for {name inst} [data_cells min slow $hold_target] {
+    dict set cells $name $inst
+  }
+  if {[dict size $cells] == 0} {
+    break
+  }
+  set changed 0
+  dict for {name inst} $cells {
+    set flavor [lindex [flavor_of [[$inst getMaster] getName]] 1]
+    if {![dict exists $slower $flavor]} {
+      continue
+    }
+    set cell [twin_cell $inst [dict get $slower $flavor]]
+    if {$cell eq "" || [cell_slack $inst slack_max] < $setup_guard} {
+      continue
+    }
+    set original [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+    replace $inst $cell
+    if {[cell_slack $inst slack_max] < $setup_target} {
+      replace $inst $original
+      continue
+    }
+    puts $::report [format "  %-7s %-52s %-26s -> %s" hold [$inst getName] [get_name $original] [get_name $cell]]
+    dict incr ::swaps hold
+    incr changed
+  }
+  note "hold round $round: [dict size $cells] cells on paths under $hold_target ps, $changed swapped"
+  summary "hold $round"
+  if {$changed == 0} {
+    break
+  }
+}
+summary after
+if {[sta::worst_slack -corner slow -max] < -100} {
+  report_checks -path_delay max -scenes slow -format full -digits 1
+}
+
+set arrival [measure]
+dict for {reason count} $swaps {
+  note [format "%-7s swaps %d" $reason $count]
+}
 close $report
 
 write_db $::env(TOP_DIR)/eco.odb
-
-extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
-write_spef $::env(TOP_DIR)/eco.spef
-read_spef $::env(TOP_DIR)/eco.spef
-set arrival [measure]
-report_stage_timing eco "propagated clocks, extracted parasitics, after the ECO"
+report_stage_timing eco "propagated clocks, extracted parasitics of the route stage, after the ECO"

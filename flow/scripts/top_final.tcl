@@ -1,6 +1,6 @@
 source [file dirname [info script]]/top_common.tcl
 
-open_top_stage route
+open_top_stage eco
 set block [ord::get_db_block]
 
 # views of the routed top

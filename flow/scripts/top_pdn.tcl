@@ -26,7 +26,9 @@ add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {$mesh_pitc
 add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# pdngen's default V6 array between the M6 landing and the M7 strap stands
+# 34 nm apart, and the deck wants 45: 32 nm cuts at 78 nm
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M7 M8}
 # pdngen's default V8 arrays between the wide straps fail the GDS wire check
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114

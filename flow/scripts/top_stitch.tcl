@@ -138,24 +138,27 @@ proc span {from to} {
 }
 
 # shares of the clk chains
-# The clk flops are cut into eight runs of about equal length along the U.
-# Chains 0 to 3 end at tile (0,0) and chains 4 to 7 at tile (2,0): the four
-# runs that fit the second entry best go to chains 4 to 7.
-# The first flop of each clk chain stands next to the scan inputs, so that
-# no input port has a long way to its first flop. The long jump to the run
-# is then between two flops, a full cycle apart.
-set entry_point [port_center {scan_in[0]}]
+# Chain k enters chain k mod 4 of its first tile, (0,0) for chains 0 to 3 and
+# (2,0) for chains 4 to 7, straight from scan_in[k], as the RTL joins them,
+# so that every tile input keeps its synthesized driver. The top's own clk
+# flops follow the last tile, (1,3) or (3,3), and end at scan_out[k].
+# They are cut into eight runs of about equal length along the U; the four
+# runs that fit the second exit best go to chains 4 to 7.
+# The last flop of each clk chain stands next to the scan outputs, so that
+# no output port has a long way from its last flop. The long jump from the
+# run is then between two flops, a full cycle apart.
+set exit_point [port_center {scan_out[0]}]
 set nearest {}
 foreach inst [dict get $flops clk] {
-  lappend nearest [list [span $entry_point [$inst getLocation]] $inst]
+  lappend nearest [list [span $exit_point [$inst getLocation]] $inst]
 }
-set heads {}
+set tails {}
 foreach entry [lrange [lsort -integer -index 0 $nearest] 0 7] {
-  lappend heads [lindex $entry 1]
+  lappend tails [lindex $entry 1]
 }
 set others {}
 foreach inst [dict get $flops clk] {
-  if {$inst ni $heads} {
+  if {$inst ni $tails} {
     lappend others $inst
   }
 }
@@ -172,6 +175,11 @@ proc entry_of {chain} {
   return [$tile findITerm "scan_in\[[expr {$chain % 4}]\]"]
 }
 
+proc exit_of {chain} {
+  set tile [[ord::get_db_block] findInst u_tile_[expr {2 * ($chain / 4) + 1}]_3]
+  return [$tile findITerm "scan_out\[[expr {$chain % 4}]\]"]
+}
+
 # A run is taken in the direction that keeps the two jumps short.
 proc oriented {run from to} {
   set forward [expr {[span $from [[lindex $run 0] getLocation]] + [span [[lindex $run end] getLocation] $to]}]
@@ -182,8 +190,8 @@ proc oriented {run from to} {
   return [list $forward $run]
 }
 
-set start [port_center {scan_in[0]}]
-set entries [list [center [entry_of 0]] [center [entry_of 4]]]
+set finish [port_center {scan_out[0]}]
+set exits [list [center [exit_of 0]] [center [exit_of 4]]]
 set best ""
 for {set mask 0} {$mask < 256} {incr mask} {
   set upper {}
@@ -200,10 +208,10 @@ for {set mask 0} {$mask < 256} {incr mask} {
   }
   set cost 0
   foreach run $lower {
-    incr cost [lindex [oriented [lindex $runs $run] $start [lindex $entries 0]] 0]
+    incr cost [lindex [oriented [lindex $runs $run] [lindex $exits 0] $finish] 0]
   }
   foreach run $upper {
-    incr cost [lindex [oriented [lindex $runs $run] $start [lindex $entries 1]] 0]
+    incr cost [lindex [oriented [lindex $runs $run] [lindex $exits 1] $finish] 0]
   }
   if {$best eq "" || $cost < [lindex $best 0]} {
     set best [list $cost [concat $lower $upper]]
@@ -211,10 +219,10 @@ for {set mask 0} {$mask < 256} {incr mask} {
 }
 
 set chains [dict create]
-foreach run [lindex $best 1] chain {0 1 2 3 4 5 6 7} head $heads {
-  set from [$head getLocation]
-  set to [center [entry_of $chain]]
-  dict set chains $chain [concat [list $head] [lindex [oriented [lindex $runs $run] $from $to] 1]]
+foreach run [lindex $best 1] chain {0 1 2 3 4 5 6 7} tail $tails {
+  set from [center [exit_of $chain]]
+  set to [$tail getLocation]
+  dict set chains $chain [concat [lindex [oriented [lindex $runs $run] $from $to] 1] [list $tail]]
 }
 
 # the cfg_clk chain runs from scan_in[8] to scan_out[8]
@@ -258,6 +266,27 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set net $input
   }
 }
+
+# The wire buffers from each chain's last tile to its scan output go as well,
+# and the output port's own buffer stays, to take the chain's last flop.
+set port_buffers [dict create]
+for {set chain 0} {$chain < 8} {incr chain} {
+  set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set driver [driver_of $out_net]
+  if {$driver eq "" || ![is_buffer $driver]} {
+    utl::error FLW 309 "scan_out\[$chain\] is driven by no buffer"
+  }
+  dict set port_buffers $chain [$driver getName]
+  set net [[$driver findITerm A] getNet]
+  while {[$net getId] != [[[exit_of $chain] getNet] getId]} {
+    set wire [driver_of $net]
+    if {$wire eq "" || ![is_buffer $wire]} {
+      utl::error FLW 310 "scan_out\[$chain\] is reached from its tile through no buffer chain"
+    }
+    lappend wire_buffers [$wire getName]
+    set net [[$wire findITerm A] getNet]
+  }
+}
 if {[llength $wire_buffers] > 0} {
   remove_buffers {*}$wire_buffers
 }
@@ -296,19 +325,18 @@ proc link {net iterm} {
 
 dict for {chain members} $chains {
   if {$chain < 8} {
-    set net [[entry_of $chain] getNet]
+    set net [[exit_of $chain] getNet]
+    set port_input [[$block findInst [dict get $port_buffers $chain]] findITerm A]
+    $port_input disconnect
   } else {
     set net [[$input_buffer findITerm Y] getNet]
+    set port_input [$output_buffer findITerm A]
   }
   foreach inst $members {
     link $net [$inst findITerm SI]
     set net [[$inst findITerm QN] getNet]
   }
-  if {$chain < 8} {
-    link $net [entry_of $chain]
-  } else {
-    [$output_buffer findITerm A] connect $net
-  }
+  $port_input connect $net
 }
 
 # long links
@@ -447,14 +475,14 @@ set lines {}
 set lengths {}
 dict for {chain members} $chains {
   set expected {}
-  foreach inst $members {
-    lappend expected [$inst getName]
-  }
   if {$chain < 8} {
     for {set step 0} {$step < 8} {incr step} {
       set tile [expr {8 * ($chain / 4) + $step}]
       lappend expected [tile_chain [expr {$tile / 4}] [expr {$tile % 4}] [expr {$chain % 4}]]
     }
+  }
+  foreach inst $members {
+    lappend expected [$inst getName]
   }
 
   set traced {}

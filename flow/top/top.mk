@@ -206,19 +206,19 @@ $(TOP_DIR)/route.odb: $(TOP_STAMPS)/route.sha
 
 top-route: $(TOP_DIR)/route.odb
 
-# ECO on the routed database, timed on extracted parasitics
-# Not yet in the chain to the final files: its detailed route stops with
-# DRT-1231 on a scan enable pin in the loader (runs of a2bb1ad).
-$(TOP_STAMPS)/eco.sha: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef FORCE
-	$(call top_signature,eco,$(filter-out FORCE,$^) flow/scripts/top_eco.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc,$(DONT_USE) $(TOP_LAYERS))
+# ECO on the routed database, timed on the route stage's extracted
+# parasitics: flavor swaps only, so no wire changes
+$(TOP_STAMPS)/eco.sha: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_TILE_LIBS) FORCE
+	$(call top_signature,eco,$(filter-out FORCE,$^) flow/scripts/top_eco.tcl flow/scripts/top_clock.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc,$(DONT_USE) $(TOP_LAYERS))
 
 $(TOP_DIR)/eco.odb: $(TOP_STAMPS)/eco.sha
-	$(call top_run,eco,$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/scripts/top_eco.tcl)
+	$(call top_run,eco,$(TOP_STAGE_ENV) TYPICAL_LIBS='$(TYPICAL_LIBS) $(CURDIR)/$(TOP_VIEWS)/cgra_tile_tt.lib' \
+	  $(TOP_OPENROAD) flow/scripts/top_eco.tcl)
 
 top-eco: $(TOP_DIR)/eco.odb
 
 # final database, netlist, DEF and parasitics
-$(TOP_STAMPS)/final.sha: $(TOP_DIR)/route.odb FORCE
+$(TOP_STAMPS)/final.sha: $(TOP_DIR)/eco.odb FORCE
 	$(call top_signature,final,$(filter-out FORCE,$^) flow/scripts/top_final.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc,$(DONT_USE))
 
 $(TOP_DIR)/final.odb: $(TOP_STAMPS)/final.sha
