@@ -575,9 +575,10 @@ an unmasked PUSH slot and written into the result FIFO in the next cycle. The
 FIFO is 8 entries deep and ends in an output register that drives
 ``result_data`` and ``result_valid``, so 9 sets can wait. ``result_ready`` is used only to advance
 the output register and the FIFO. A free entry is released to the sequencer's
-count in the cycle in which a set leaves on the port. The loop from a set
-leaving to a PUSH slot that fills its entry is 5 cycles, so 9 places
-sustain one set per cycle at full ``result_ready``.
+count from a register, in the cycle after the one in which a set leaves on
+the port, so that ``result_ready`` reaches no register outside the result
+edge. The loop from a set leaving to a PUSH slot that fills its entry is 6
+cycles, so 9 places sustain one set per cycle at full ``result_ready``.
 
 Register port and loader
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -873,4 +874,9 @@ RTL freeze
 The RTL is frozen at commit d3d65db, whose last change took the clock gate
 off the tile's load bus registers after the first clock tree. From then on,
 an RTL change names in its commit message the report, review finding or
-failing test that calls for it.
+failing test that calls for it. One such change followed: the result edge
+counts a set that leaves back to the sequencer from a register (see Result
+edge), called for by the top's global-route timing, in which
+``result_ready`` reached the sequencer's count of free result places
+through some 150 ps of wire buffers across the die and missed its input
+budget by 67.6 ps at SS.

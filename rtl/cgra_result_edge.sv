@@ -98,6 +98,14 @@ module cgra_result_edge (
       result_data <= contents[read_pointer];
   end
 
-  assign set_left = result_valid && result_ready;
+  // A set that leaves is counted back to the sequencer one cycle later, so
+  // that result_ready reaches no register outside this module: its input
+  // budget leaves no time for the way across the die to the sequencer.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      set_left <= 1'b0;
+    else
+      set_left <= result_valid && result_ready;
+  end
 
 endmodule
