@@ -414,7 +414,12 @@ foreach net [$block getNets] {
     set to [ring_position [on_ring [pin_point $iterm]]]
     set length [expr {abs($to - $from) + [span [pin_point $driver] [on_ring [pin_point $driver]]] \
       + [span [pin_point $iterm] [on_ring [pin_point $iterm]]]}]
-    if {$length < $long_link} {
+    # A link that is short in a straight line, such as the one between
+    # neighbouring tiles of a row, is left to repair_design: along the ring
+    # the link from tile (2,1) to tile (2,2) went round the die through the
+    # east channel, 580 ps of buffers and -26.5 ps at global route (commit
+    # ebe508e).
+    if {$length < $long_link || [span [pin_point $driver] [pin_point $iterm]] < $long_link} {
       continue
     }
     set count [expr {int(ceil(double($length) / $repeater_span)) - 1}]
