@@ -365,10 +365,17 @@ for {set round 1} {$round <= 8} {incr round} {
 summary setup
 
 # 5. hold, at both corners
+# Registers are left out: a slower flop needs a longer hold time at its own
+# D (SDFHx1 4.4 ps in LVT, 6.0 ps in RVT at FF), which the swap's guard,
+# read at the flop's output, does not see.
 for {set round 1} {$round <= 8} {incr round} {
-  set cells [data_cells min fast $hold_target]
-  dict for {name inst} [data_cells min slow $hold_target] {
-    dict set cells $name $inst
+  set cells [dict create]
+  foreach scene {fast slow} {
+    dict for {name inst} [data_cells min $scene $hold_target] {
+      if {![is_register $inst]} {
+        dict set cells $name $inst
+      }
+    }
   }
   if {[dict size $cells] == 0} {
     break
@@ -399,6 +406,85 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
+# 6. hold at the clock leaves: where a hold miss stays once its data cells
+# are at their slowest flavor, the clock leaf of the capturing registers,
+# and then the buffer that feeds it, go one flavor faster, so that they
+# capture earlier. A swap stays only if the worst hold slack into the leaf's
+# registers improves, their setup slack keeps the target, and the hold
+# slack of the paths that they launch keeps it too.
+proc register_pins {registers} {
+  set inputs {}
+  set outputs {}
+  foreach register $registers {
+    set name [timer_name $register]
+    lappend inputs {*}[get_pins -quiet $name/D] {*}[get_pins -quiet $name/SI]
+    lappend outputs {*}[get_pins -quiet $name/QN] {*}[get_pins -quiet $name/Q]
+  }
+  return [list $inputs $outputs]
+}
+
+proc registers_below {buffer} {
+  set registers {}
+  set nets [list [[$buffer findITerm Y] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        lappend registers $inst
+      } elseif {[is_buffer $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $registers
+}
+
+set tried [dict create]
+for {set round 1} {$round <= 2} {incr round} {
+  set leaves {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
+    if {![is_register $inst]} {
+      continue
+    }
+    set buffer [driver_inst [[$inst findITerm CLK] getNet]]
+    if {$round == 2 && [is_buffer $buffer]} {
+      set buffer [driver_inst [[$buffer findITerm A] getNet]]
+    }
+    if {[is_buffer $buffer] && ![string match clk_tap_* [$buffer getName]]
+        && ![string match clk_htree* [$buffer getName]] && ![dict exists $tried [$buffer getName]]} {
+      dict set tried [$buffer getName] 1
+      lappend leaves $buffer
+    }
+  }
+  foreach buffer $leaves {
+    set flavor [lindex [flavor_of [[$buffer getMaster] getName]] 1]
+    if {![dict exists $faster $flavor] || [set cell [twin_cell $buffer [dict get $faster $flavor]]] eq ""} {
+      continue
+    }
+    lassign [register_pins [registers_below $buffer]] inputs outputs
+    set hold_before [worst_pin_slack $inputs slack_min]
+    set original [lindex [get_lib_cells */[[$buffer getMaster] getName]] 0]
+    replace $buffer $cell
+    set hold_after [worst_pin_slack $inputs slack_min]
+    set setup_after [worst_pin_slack $inputs slack_max]
+    set launch_hold [worst_pin_slack $outputs slack_min]
+    if {$hold_after <= $hold_before || $setup_after < $setup_target || $launch_hold < $hold_target} {
+      replace $buffer $original
+      continue
+    }
+    puts $::report [format "  %-7s %-52s %-26s -> %s" clkhold [$buffer getName] [get_name $original] [get_name $cell]]
+    dict incr ::swaps clkhold
+  }
+  summary "clock hold $round"
+}
+
 summary after
 
 set arrival [measure]
