@@ -13,7 +13,7 @@ source [file dirname [info script]]/top_clock.tcl
 #    the taps came out 1 to 20 ps before their target at SS on the
 #    extracted wires). Each tap's own buffers (its repeaters, its delay run
 #    and the tap buffer) change flavor until the tap's mean register arrival
-#    is nearest the tiles' at both corners.
+#    is nearest the port reference at both corners.
 # 2. Clock slew: the driver of a clock pin over sign-off's limit at TT,
 #    less a margin, goes one flavor faster.
 # 3. Useful skew: a clock leaf whose registers miss setup and have hold and
@@ -131,6 +131,20 @@ find_members
 read_tile_insertion
 sta::find_requireds
 set arrival [measure]
+
+# The taps are set to the mean clock arrival of the top's registers, the
+# reference of every port budget, rather than to the tiles' registers
+# (tile pin and the view's insertion delay), which stood 12 ps later at FF
+# on the routed top of commit ebe508e. Balanced to the tiles there, the
+# input registers of the sample edge missed hold at FF by 11 to 14 ps; the
+# tightest path from a top register into a tile had 28 ps of hold to spare.
+lassign [::clock_arrival::measure clk] clock_name clock_pins port_reference
+note [format "tiles' target SS %.1f ps FF %.1f ps; port reference SS %.1f ps FF %.1f ps" \
+  [time_ps [dict get $arrival target slow]] [time_ps [dict get $arrival target fast]] \
+  [time_ps [dict get $port_reference slow]] [time_ps [dict get $port_reference fast]]]
+foreach scene {slow fast} {
+  dict set arrival target $scene [dict get $port_reference $scene]
+}
 
 proc tap_cells {tap} {
   set block [ord::get_db_block]
