@@ -260,6 +260,13 @@ picture: $(TILE_DIR)/placed.odb $(TOP_DIR)/placed.odb
 	$(call picture,$(TILE_DIR)/placed.odb,$(TILE_DIR)/picture,$(CELL_LEFS),doc/images/tile_placed.png)
 	$(call picture,$(TOP_DIR)/placed.odb,$(TOP_DIR)/picture,$(CELL_LEFS) $(CURDIR)/$(TOP_TILE_LEF),doc/images/top_placed.png)
 
+# the same of the final databases, for the README's pictures of the routed
+# levels
+picture-routed: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
+	@mkdir -p doc/images
+	$(call picture,$(TILE_DIR)/final.odb,$(TILE_DIR)/picture_routed,$(CELL_LEFS),doc/images/tile_routed.png)
+	$(call picture,$(TOP_DIR)/final.odb,$(TOP_DIR)/picture_routed,$(CELL_LEFS) $(CURDIR)/$(TOP_TILE_LEF),doc/images/top_routed.png)
+
 # full sign-off
 # Both levels are built to GDS, the top on timing views of the routed tile,
 # the sign-off command runs at each level, and then the project's own checks. Every step runs whatever failed before it,

@@ -154,3 +154,47 @@ route. The commit is the one whose RTL and scripts made the run.
      - 0
      - 18,715 of its own
      - `top route 2 <top_route_2.rst>`_
+   * - top-route-3
+     - c3395cb
+     - top, tiles by the views of tile-eco-1
+     - global route; stopped in detailed route
+     - -68.4 (global route)
+     - -254.0
+     - -7.1 (global route)
+     - 0
+     - not routed
+     - see the record
+     - `top route 3 <top_route_3.rst>`_
+   * - top-eco-probe
+     - c3395cb and ebe508e (ECO stage), database of top-route-2
+     - top
+     - ECO by flavor swaps in a scratch folder
+     - -19.2 (own report)
+     - -239.3
+     - -4.0 (own report)
+     - 0
+     - no wire changed
+     - 292 flavor swaps
+     - `top ECO probe <top_eco_probe.rst>`_
+   * - top-route-4
+     - ebe508e
+     - top, tiles by the views of tile-eco-1
+     - GDS; full sign-off without record
+     - +5.3 (own report), +5.0 (sign-off)
+     - 0
+     - -12.7 (own report), -11.4 (sign-off)
+     - 0
+     - 0
+     - 17,982 placed
+     - `top route 4 <top_route_4.rst>`_
+   * - top-route-5
+     - e1d4180
+     - top, tiles by the views of tile-eco-1
+     - GDS; full sign-off with --record, SIGNOFF OPEN (hold at FF pending)
+     - +1.1 (own report), +3.2 (sign-off)
+     - 0
+     - -9.1 (own report), -7.6 (sign-off)
+     - 0
+     - 0
+     - 17,821 placed
+     - `top route 5 <top_route_5.rst>`_

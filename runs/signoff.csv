@@ -15,3 +15,20 @@ cgra_tile,setup_slack_ns,0.004965
 cgra_tile,synth_cells,18698
 cgra_tile,timed_endpoints,15774
 cgra_tile,wire_length_um,149367
+cgra_top,bench_cycles,526
+cgra_top,bench_macs_per_cycle,16
+cgra_top,bench_results_per_cycle,4
+cgra_top,bench_samples_per_cycle,4
+cgra_top,cell_area_um2,2859.3
+cgra_top,core_area_um2,109198
+cgra_top,die_area_um2,110631
+cgra_top,excepted_endpoints,352
+cgra_top,exceptions,18
+cgra_top,hold_slack_ns,-0.007551
+cgra_top,max_delays_ns,4.833
+cgra_top,period_ns,0.833
+cgra_top,power_mw,46.8405
+cgra_top,setup_slack_ns,0.003217
+cgra_top,synth_cells,12798
+cgra_top,timed_endpoints,24684
+cgra_top,wire_length_um,204691
