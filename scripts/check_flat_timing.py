@@ -14,6 +14,7 @@ from check_report import CannotRun, need, need_env, parser, run, tool, warnings_
 
 RESULT = re.compile(r"^RESULT (setup|hold) WNS (\S+) TNS (\S+)$", re.M)
 CROSSING = re.compile(r"^CROSSING (max|min) (\S+) (\S+) (\S+)$", re.M)
+WORST = re.compile(r"^WORST (max|min) (\S+) (\S+) (\S+)$", re.M)
 SESSIONS = [("func", "SS"), ("func", "FF"), ("shift", "SS"), ("shift", "FF")]
 
 
@@ -36,7 +37,10 @@ def session(options, mode, corner):
     for check, (wns, tns) in results.items():
         if not (re.fullmatch(r"-?\d+\.\d", wns) and re.fullmatch(r"-?\d+\.\d", tns)):
             raise CannotRun(f"{check} in {mode} at {corner} gave WNS {wns} and TNS {tns}, see {log}")
-    return results, CROSSING.findall(text), log
+    worst = WORST.findall(text)
+    if not worst:
+        raise CannotRun(f"the {mode} session at {corner} listed no worst path, see {log}")
+    return results, CROSSING.findall(text), worst, log
 
 
 def main(options, report):
@@ -48,14 +52,20 @@ def main(options, report):
 
     report.add("mode   corner check  WNS (ps)   TNS (ps)")
     judged = []
-    for (mode, corner), (results, _, _) in outcomes.items():
+    for (mode, corner), (results, _, _, _) in outcomes.items():
         for check, (wns, tns) in sorted(results.items(), reverse=True):
             report.add(f"{mode:<6} {corner:<6} {check:<6} {wns:>8}   {tns:>8}")
             judged.append((float(wns) >= 0, f"{check} WNS in {mode} at {corner} {wns} ps (at least 0)"))
     report.add()
+    report.add("worst paths of the design")
+    report.add("mode   corner check  slack (ps)  startpoint -> endpoint")
+    for (mode, corner), (_, _, worst, _) in outcomes.items():
+        for delay, slack, start, end in worst:
+            report.add(f"{mode:<6} {corner:<6} {'setup' if delay == 'max' else 'hold':<6} {slack:>8}    {start} -> {end}")
+    report.add()
     report.add("worst paths through a tile port")
     report.add("mode   corner check  slack (ps)  startpoint -> endpoint")
-    for (mode, corner), (_, crossings, log) in outcomes.items():
+    for (mode, corner), (_, crossings, _, log) in outcomes.items():
         for delay, slack, start, end in crossings:
             report.add(f"{mode:<6} {corner:<6} {'setup' if delay == 'max' else 'hold':<6} {slack:>8}    {start} -> {end}")
     report.add("Propagated clocks and extracted parasitics, with 5% derate. The logs beside this report hold the")

@@ -48,6 +48,18 @@ if {$::env(CHECK_SETUP)} {
 }
 puts "RESULT hold WNS [figure [sta::worst_slack -min]] TNS [figure [sta::total_negative_slack -min]]"
 
+# the worst paths of the whole design, so that the report names the
+# endpoints of its worst slack
+foreach delay [expr {$::env(CHECK_SETUP) ? {max min} : {min}}] {
+  set paths [find_timing_paths -path_delay $delay -sort_by_slack \
+    -group_path_count $::env(CHECK_PATHS) -endpoint_path_count 1]
+  foreach path [lrange $paths 0 [expr {$::env(CHECK_PATHS) - 1}]] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    puts "WORST $delay [figure [get_property $path slack]] $start $end"
+  }
+}
+
 # paths through the tiles' ports
 set ports [get_pins [lmap tile $tiles { string cat $tile /* }]]
 set delays [expr {$::env(CHECK_SETUP) ? {max min} : {min}}]

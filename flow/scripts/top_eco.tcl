@@ -1,5 +1,6 @@
 source [file dirname [info script]]/top_common.tcl
 source [file dirname [info script]]/top_clock.tcl
+source [file dirname [info script]]/top_flavor.tcl
 
 # ECO on the routed top: threshold-voltage swaps only
 # Cells of one function and drive have the same outline and pins in every
@@ -25,9 +26,19 @@ source [file dirname [info script]]/top_clock.tcl
 # Each swap after the first phase is kept only if the slack it guards holds.
 # Times are in ps, the unit of the libraries.
 
+# The stage runs twice: as the ECO of the routed database (ECO_STAGE eco,
+# on route.odb and the route stage's parasitics), and again after the hold
+# patch (ECO_STAGE patch_eco, on patch.odb and the patch's parasitics),
+# since the patch routes its nets and their neighbours again, and its
+# estimate of the new nets' delays left the patched inputs up to 17 ps
+# short of setup at SS (run top-patch-2). There the hold guard of the setup
+# swaps is lower (ECO_HOLD_GUARD), since the patched inputs have only some
+# 5 to 10 ps of hold at FF to trade.
 # The typical corner joins the two of the other stages for the clock slew
 # limit, which sign-off sets at TT.
-read_db $::env(TOP_DIR)/route.odb
+set stage $::env(ECO_STAGE)
+set source [dict get {eco route patch_eco patch} $stage]
+read_db $::env(TOP_DIR)/$source.odb
 suppress_message STA 1212
 suppress_message STA 1111
 define_corners slow fast typical
@@ -40,78 +51,27 @@ source $::env(KIT_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE)
 set ::clock_tree_built 1
-read_spef $::env(TOP_DIR)/route.spef
+read_spef $::env(TOP_DIR)/$source.spef
 read_top_constraints
-read_spef $::env(TOP_DIR)/route.spef
+read_spef $::env(TOP_DIR)/$source.spef
 set block [ord::get_db_block]
-report_stage_timing eco_before "propagated clocks, extracted parasitics, before the ECO"
+report_stage_timing ${stage}_before "propagated clocks, extracted parasitics, before the ECO"
 
 set setup_target 4.0
 set hold_target 4.0
 set setup_guard 15.0
-set hold_guard 10.0
+set hold_guard $::env(ECO_HOLD_GUARD)
 set skew_hold 6.0
 
-set report [open $::env(TOP_DIR)/reports/eco.rpt w]
+set report [open $::env(TOP_DIR)/reports/$stage.rpt w]
 proc note {text} {
   puts $::report $text
   puts $text
 }
 
-# The worst slacks come from path searches: sta::worst_slack read -898 ps
-# after a round of swaps on the database of run top-route-2, while every
-# path group's worst path stood at -19 ps.
-proc worst {side scene} {
-  set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
-  set worst 1e6
-  foreach path $paths {
-    set worst [expr {min($worst, [get_property $path slack])}]
-  }
-  return $worst
-}
-
 proc summary {label} {
   note [format "%-12s setup WNS %6.1f ps (SS)  hold WNS %6.1f ps (FF) %6.1f ps (SS)  slew misses %d" \
     $label [worst max slow] [worst min fast] [worst min slow] [sta::max_slew_violation_count]]
-}
-
-# flavors
-proc flavor_of {master} {
-  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavor]} {
-    return [list $stem $flavor]
-  }
-  return {}
-}
-
-# the twin of an instance in another flavor, as a library cell, or nothing
-proc twin_cell {inst flavor} {
-  set parts [flavor_of [[$inst getMaster] getName]]
-  if {[llength $parts] == 0 || [lindex $parts 1] eq $flavor} {
-    return ""
-  }
-  set name [lindex $parts 0]$flavor
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL" || [$master getWidth] != [[$inst getMaster] getWidth]
-      || [$master getHeight] != [[$inst getMaster] getHeight]} {
-    return ""
-  }
-  set cell [get_lib_cells -quiet */$name]
-  if {[llength $cell] == 0} {
-    return ""
-  }
-  return [lindex $cell 0]
-}
-
-set slower [dict create SL L L R]
-set faster [dict create R L L SL]
-
-# The hand-placed clock buffers are held with dont_touch, which a swap
-# leaves as it was.
-proc replace {inst cell} {
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  replace_cell [get_cells [timer_name $inst]] $cell
-  $inst setDoNotTouch $held
 }
 
 set swaps [dict create]
@@ -507,5 +467,5 @@ dict for {reason count} $swaps {
 }
 close $report
 
-write_db $::env(TOP_DIR)/eco.odb
-report_stage_timing eco "propagated clocks, extracted parasitics of the route stage, after the ECO"
+write_db $::env(TOP_DIR)/$stage.odb
+report_stage_timing $stage "propagated clocks, extracted parasitics of the $source stage, after the ECO"

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/top_common.tcl
 
-open_top_stage eco
+open_top_stage patch_eco
 set block [ord::get_db_block]
 
 # views of the routed top

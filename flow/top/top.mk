@@ -168,7 +168,7 @@ TOP_STAGE_ENV := $(TOP_PLACE_ENV) $(TOP_LAYERS)
 TILE_GDS ?= build/tile/final.gds
 TOP_CELL_GDS := $(foreach vt,$(VT_TAGS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: top-clone top-stitch top-cts top-route top-eco top-final
+.PHONY: top-clone top-stitch top-cts top-route top-eco top-patch top-patch-eco top-final
 
 # sequencer registers, one copy for each tile column
 $(TOP_STAMPS)/clone.sha: $(TOP_DIR)/placed.odb $(TOP_TILE_LIBS) FORCE
@@ -209,16 +209,37 @@ top-route: $(TOP_DIR)/route.odb
 # ECO on the routed database, timed on the route stage's extracted
 # parasitics: flavor swaps only, so no wire changes
 $(TOP_STAMPS)/eco.sha: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_TILE_LIBS) FORCE
-	$(call top_signature,eco,$(filter-out FORCE,$^) flow/scripts/top_eco.tcl flow/scripts/top_clock.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc,$(DONT_USE) $(TOP_LAYERS))
+	$(call top_signature,eco,$(filter-out FORCE,$^) flow/scripts/top_eco.tcl flow/scripts/top_flavor.tcl flow/scripts/top_clock.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc,$(DONT_USE) $(TOP_LAYERS) 10.0)
 
 $(TOP_DIR)/eco.odb: $(TOP_STAMPS)/eco.sha
 	$(call top_run,eco,$(TOP_STAGE_ENV) TYPICAL_LIBS='$(TYPICAL_LIBS) $(CURDIR)/$(TOP_VIEWS)/cgra_tile_tt.lib' \
-	  $(TOP_OPENROAD) flow/scripts/top_eco.tcl)
+	  ECO_STAGE=eco ECO_HOLD_GUARD=10.0 $(TOP_OPENROAD) flow/scripts/top_eco.tcl)
 
 top-eco: $(TOP_DIR)/eco.odb
 
+# hold patch on the ECO's database: LVT delay buffers at the endpoints whose
+# hold misses at FF the flavor swaps leave, with their nets routed again
+# and the rest of the wiring kept
+$(TOP_STAMPS)/patch.sha: $(TOP_DIR)/eco.odb $(TOP_DIR)/route.spef $(TOP_TILE_LIBS) FORCE
+	$(call top_signature,patch,$(filter-out FORCE,$^) flow/scripts/top_patch.tcl flow/scripts/top_patch_route.tcl flow/scripts/top_flavor.tcl flow/scripts/top_clock.tcl flow/scripts/extract_spef.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc,$(DONT_USE) $(TOP_LAYERS))
+
+$(TOP_DIR)/patch.odb: $(TOP_STAMPS)/patch.sha
+	$(call top_run,patch,$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/scripts/top_patch.tcl)
+
+top-patch: $(TOP_DIR)/patch.odb
+
+# the flavor-swap ECO again, on the patched wiring and its parasitics
+$(TOP_STAMPS)/patch_eco.sha: $(TOP_DIR)/patch.odb $(TOP_DIR)/patch.spef $(TOP_TILE_LIBS) FORCE
+	$(call top_signature,patch_eco,$(filter-out FORCE,$^) flow/scripts/top_eco.tcl flow/scripts/top_flavor.tcl flow/scripts/top_clock.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc,$(DONT_USE) $(TOP_LAYERS) 5.0)
+
+$(TOP_DIR)/patch_eco.odb: $(TOP_STAMPS)/patch_eco.sha
+	$(call top_run,patch_eco,$(TOP_STAGE_ENV) TYPICAL_LIBS='$(TYPICAL_LIBS) $(CURDIR)/$(TOP_VIEWS)/cgra_tile_tt.lib' \
+	  ECO_STAGE=patch_eco ECO_HOLD_GUARD=5.0 $(TOP_OPENROAD) flow/scripts/top_eco.tcl)
+
+top-patch-eco: $(TOP_DIR)/patch_eco.odb
+
 # final database, netlist, DEF and parasitics
-$(TOP_STAMPS)/final.sha: $(TOP_DIR)/eco.odb FORCE
+$(TOP_STAMPS)/final.sha: $(TOP_DIR)/patch_eco.odb FORCE
 	$(call top_signature,final,$(filter-out FORCE,$^) flow/scripts/top_final.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc,$(DONT_USE))
 
 $(TOP_DIR)/final.odb: $(TOP_STAMPS)/final.sha
