@@ -198,3 +198,25 @@ route. The commit is the one whose RTL and scripts made the run.
      - 0
      - 17,821 placed
      - `top route 5 <top_route_5.rst>`_
+   * - top-patch-1
+     - d869d64 (an earlier form of its patch script)
+     - top, on the ECO database of top-route-5
+     - hold patch, stopped in detailed route (DRT-1231)
+     - +4.4 (patch session, before routing)
+     - 0
+     - +4.5 (patch session, new nets without wires)
+     - not reported
+     - stopped
+     - not written
+     - `top patch 1 <top_patch_1.rst>`_
+   * - top-patch-2
+     - d869d64
+     - top, on the ECO database of top-route-5
+     - hold patch, second swap ECO, GDS; full sign-off with --record
+     - +1.7 (own report), +4.7 (sign-off)
+     - 0
+     - +2.6 (own report), +5.0 (sign-off)
+     - 0
+     - 0
+     - 17,866 placed
+     - `top patch 2 <top_patch_2.rst>`_

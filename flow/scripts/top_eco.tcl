@@ -29,11 +29,12 @@ source [file dirname [info script]]/top_flavor.tcl
 # The stage runs twice: as the ECO of the routed database (ECO_STAGE eco,
 # on route.odb and the route stage's parasitics), and again after the hold
 # patch (ECO_STAGE patch_eco, on patch.odb and the patch's parasitics),
-# since the patch routes its nets and their neighbours again, and its
-# estimate of the new nets' delays left the patched inputs up to 17 ps
-# short of setup at SS (run top-patch-2). There the hold guard of the setup
-# swaps is lower (ECO_HOLD_GUARD), since the patched inputs have only some
-# 5 to 10 ps of hold at FF to trade.
+# since the patch routes its nets and their neighbours again, and it times
+# its new nets without wires: on the routed patch of run top-patch-2,
+# sample_data[12] had 16.7 ps less setup at SS than the patch had read, and
+# 16 patched inputs missed setup by up to 9.3 ps. There the hold guard of
+# the setup swaps is lower (ECO_HOLD_GUARD), since the patched inputs have
+# only some 5 to 10 ps of hold at FF to trade.
 # The typical corner joins the two of the other stages for the clock slew
 # limit, which sign-off sets at TT.
 set stage $::env(ECO_STAGE)

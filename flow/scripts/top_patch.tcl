@@ -6,9 +6,10 @@ source [file dirname [info script]]/top_flavor.tcl
 # The ECO stage before this one changes flavors only. A hold miss at FF that
 # it leaves has its data cells at their slowest flavor already, and often
 # little setup to spare at SS: the sample inputs of run top-route-5 missed
-# hold at FF by up to 7.6 ps with four RVT buffers each and 1 to 8 ps of
-# setup at SS, since their capture clock runs 48 ps after the port
-# reference at FF and 73 ps before it at SS.
+# hold at FF by up to 7.6 ps with four RVT buffers each, while other bits of
+# the same bus had as little as 3.2 ps of setup at SS. In sign-off's reports
+# their capture clock arrives 48 ps after the port reference at FF and 73 ps
+# before it at SS.
 # An RVT buffer's delay grows some 2.7 times from FF to SS, an LVT buffer's
 # about 2.0 times. Each failing endpoint therefore gets LVT buffers at its
 # pin, one at a time, until its hold slack at FF meets the target; where the
