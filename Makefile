@@ -269,22 +269,37 @@ picture-routed: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
 
 # full sign-off
 # Both levels are built to GDS, the top on timing views of the routed tile,
-# the sign-off command runs at each level, and then the project's own checks. Every step runs whatever failed before it,
-# so one run lists every miss.
+# the sign-off command runs at each level, and then the project's own checks.
+# Every step runs whatever failed before it, so one run lists every miss.
+# Steps that do not depend on each other run side by side: the top's
+# synthesis beside the tile's flow, the tile's sign-off beside the top's flow
+# (TOP_THREADS plus TILE_SIGNOFF_JOBS cores), and the own checks (4 sessions)
+# beside the top's sign-off (TOP_SIGNOFF_JOBS). Each step's time goes to
+# build/checks/times.txt.
 OWN_CHECKS := utilization slvt clocks mac_stages clone_equivalence clone_loads \
   scan_flush reset_x ir_sum flat_timing
-SIGNOFF_JOBS ?= 8
+TILE_SIGNOFF_JOBS ?= 3
+TOP_SIGNOFF_JOBS ?= 10
+
+define timed
+( s=$$(date +%s); $(2); r=$$?; echo "$(1) $$(( $$(date +%s) - s )) s exit $$r" >> build/checks/times.txt; exit $$r )
+endef
 
 .PHONY: signoff
 signoff:
-	@mkdir -p build/checks
+	@mkdir -p build/checks; rm -f build/checks/times.txt
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory tile-views || status=1; \
-	$(MAKE) --no-print-directory top-final || status=1; \
-	signoff run signoff/cgra_tile.toml -j $(SIGNOFF_JOBS) > build/checks/signoff_tile.log 2>&1 || status=1; \
+	$(call timed,top-synth,$(MAKE) --no-print-directory top-synth > build/checks/top_synth.log 2>&1) & synth=$$!; \
+	$(call timed,tile-views,$(MAKE) --no-print-directory tile-views) || status=1; \
+	wait $$synth || { status=1; tail -n 20 build/checks/top_synth.log; }; \
+	$(call timed,signoff-tile,signoff run signoff/cgra_tile.toml -j $(TILE_SIGNOFF_JOBS) > build/checks/signoff_tile.log 2>&1) & tile=$$!; \
+	$(call timed,top-final,$(MAKE) --no-print-directory top-final) || status=1; \
+	wait $$tile || status=1; \
 	tail -n 1 build/checks/signoff_tile.log; \
-	signoff run signoff/cgra_top.toml -j $(SIGNOFF_JOBS) > build/checks/signoff_top.log 2>&1 || status=1; \
+	$(call timed,own-checks,scripts/own_checks.sh $(OWN_CHECKS) > build/checks/own_checks.log 2>&1) & own=$$!; \
+	$(call timed,signoff-top,signoff run signoff/cgra_top.toml -j $(TOP_SIGNOFF_JOBS) > build/checks/signoff_top.log 2>&1) || status=1; \
 	tail -n 1 build/checks/signoff_top.log; \
-	scripts/own_checks.sh $(OWN_CHECKS) || status=1; \
-	echo "make signoff $$(( $$(date +%s) - start )) s"; \
+	wait $$own || status=1; \
+	cat build/checks/own_checks.log; \
+	echo "make signoff $$(( $$(date +%s) - start )) s" | tee -a build/checks/times.txt; \
 	exit $$status

@@ -4,7 +4,10 @@ TOP_VIEWS := $(TOP_DIR)/views
 TOP_ORFS_WORK := $(CURDIR)/$(TOP_DIR)/orfs
 TOP_ORFS_RESULTS := $(TOP_ORFS_WORK)/results/asap7/cgra_top/base
 TOP_ORFS_REPORTS := $(TOP_ORFS_WORK)/reports/asap7/cgra_top/base
-TOP_OPENROAD := openroad -no_splash -no_init -threads $(THREADS) -exit
+# the top may run at its own thread count (make signoff runs the tile's
+# sign-off beside it)
+TOP_THREADS ?= $(THREADS)
+TOP_OPENROAD := openroad -no_splash -no_init -threads $(TOP_THREADS) -exit
 
 # tile views
 # The top is built on the routed tile's views (make tile-views): its abstract
@@ -102,7 +105,7 @@ $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.sha
 	rm -rf $(TOP_ORFS_WORK)
 	$(call top_run,synth,$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(TOP_ORFS_WORK) \
-	  NUM_CORES=$(THREADS) 'DONT_USE_CELLS=$(DONT_USE)' $(TOP_ORFS_RESULTS)/1_2_yosys.v)
+	  NUM_CORES=$(TOP_THREADS) 'DONT_USE_CELLS=$(DONT_USE)' $(TOP_ORFS_RESULTS)/1_2_yosys.v)
 	cp $(TOP_ORFS_REPORTS)/synth_stat.txt $(TOP_DIR)/reports/synth_stat.txt
 	cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@
 
