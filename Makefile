@@ -274,10 +274,13 @@ picture-routed: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
 # Steps that do not depend on each other run side by side: the top's
 # synthesis beside the tile's flow, the tile's sign-off beside the top's flow
 # (TOP_THREADS plus TILE_SIGNOFF_JOBS cores), and the own checks (4 sessions)
-# beside the top's sign-off (TOP_SIGNOFF_JOBS). Each step's time goes to
+# beside the top's sign-off (TOP_SIGNOFF_JOBS), all but ir_sum. Each step's time goes to
 # build/checks/times.txt.
+# ir_sum reads both sign-off runs' results, so it runs after the top's
+# sign-off; the others run beside it.
 OWN_CHECKS := utilization slvt clocks mac_stages clone_equivalence clone_loads \
-  scan_flush reset_x ir_sum flat_timing
+  scan_flush reset_x flat_timing
+OWN_CHECKS_AFTER := ir_sum
 TILE_SIGNOFF_JOBS ?= 3
 TOP_SIGNOFF_JOBS ?= 10
 
@@ -300,6 +303,7 @@ signoff:
 	$(call timed,signoff-top,signoff run signoff/cgra_top.toml -j $(TOP_SIGNOFF_JOBS) > build/checks/signoff_top.log 2>&1) || status=1; \
 	tail -n 1 build/checks/signoff_top.log; \
 	wait $$own || status=1; \
+	$(call timed,own-checks-after,scripts/own_checks.sh $(OWN_CHECKS_AFTER) >> build/checks/own_checks.log 2>&1) || status=1; \
 	cat build/checks/own_checks.log; \
 	echo "make signoff $$(( $$(date +%s) - start )) s" | tee -a build/checks/times.txt; \
 	exit $$status
