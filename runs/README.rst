@@ -220,3 +220,14 @@ route. The commit is the one whose RTL and scripts made the run.
      - 0
      - 17,866 placed
      - `top patch 2 <top_patch_2.rst>`_
+   * - clean-build-1
+     - dc9df8b
+     - both levels, ``make signoff`` from a fresh checkout
+     - GDS of both levels, full sign-off of both, own checks
+     - tile +5.0, top +4.3 (sign-off)
+     - 0
+     - tile +5.5, top +3.8 (sign-off)
+     - 0
+     - 0
+     - tile 22,712, top 17,869 placed
+     - `clean build 1 <clean_build_1.rst>`_
