@@ -73,9 +73,10 @@ against 44.
                       +4.1 ps (session)
    final report       setup -6.0 ps at SS on sample_data[3] (16
                       endpoints): this session's mean clock arrival, the
-                      reference of the port budgets, reads 519.6 ps
-                      against 509.6 in the ECO session; sign-off agrees
-                      with the ECO session
+                      reference of the port budgets, read 519.6 ps
+                      against 509.6 in the ECO session, as it was taken
+                      on placement estimates before the SPEF was read;
+                      sign-off agrees with the ECO session
 
    SIGNOFF PASS cgra_top: 30 passed; not applicable: frozen, antenna,
    rebuilt, faults
@@ -91,6 +92,12 @@ clone_equivalence (proved), clone_loads, scan_flush, reset_x and
 flat_timing (setup +4.7 ps at SS, hold +3.8 ps at FF; shift +308.0 and
 +5.0 ps) pass; mac_stages misses with its pending row (spread 228.1 ps);
 ir_sum as above.
+
+After this run the top's final stage was changed to read the SPEF before
+the constraints, and run again on this build (65 s at 8 threads): final.odb,
+final.def, final.v and final.gds came out byte-equal, final.spef differs
+only in its date line, and its report reads setup +4.3 ps at SS, hold
++4.2 ps at FF and +14.2 ps at SS.
 
 The pictures of the routed tile and top drawn from this build with the
 commands of ``make picture-routed`` came out byte-equal to the committed

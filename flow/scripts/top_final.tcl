@@ -20,13 +20,16 @@ foreach master [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $::env(TOP_DIR)/final.v
 
 # parasitics
-# The timer takes the extracted parasitics from the SPEF, read after the
-# constraints so that their port loads count.
+# The timer takes the extracted parasitics from the SPEF. It is read before
+# the constraints, so that the mean clock arrival that sets the port budgets'
+# reference is taken on extracted wires as in the ECO and in sign-off (on
+# placement estimates it read 10 ps later in clean build 1), and again after
+# them so that their port loads count.
 extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 write_spef $::env(TOP_DIR)/final.spef
 
 set ::clock_tree_built 1
-estimate_parasitics -placement
+read_spef $::env(TOP_DIR)/final.spef
 read_top_constraints
 read_spef $::env(TOP_DIR)/final.spef
 report_stage_timing final "propagated clocks, extracted parasitics"
