@@ -1,4 +1,4 @@
-"""Worst setup slack of the four MAC stages of the routed tile, at SS with propagated clocks.
+"""Worst setup slack of the operand stage and the three MAC stages of the routed tile, at SS with propagated clocks.
 
 Run as: python3 scripts/check_mac_stages.py [--db ODB] [--spef SPEF]
 """
@@ -12,6 +12,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_report import CannotRun, need, need_env, parser, run, tool, warnings_while_reading
 
 SPREAD = 50.0
+# The operand stage holds only the crossbar ahead of the multiply-accumulate,
+# so it is reported beside the three MAC stages and left out of their spread.
+BALANCED = ("stage 1", "stage 2", "stage 3")
 STAGE = re.compile(r"^STAGE \{(.+?)\} (\d+) (\S+) (\S+)$", re.M)
 
 
@@ -33,9 +36,14 @@ def main(options, report):
         if not re.fullmatch(r"-?\d+\.\d", slack):
             raise CannotRun(f"{stage} has no slack ({slack}, {count} endpoints)")
         slacks[stage] = float(slack)
-        report.add(f"{stage:<10} {count:<10} {slack + ' ps':<12} {endpoint}")
+        note = "" if stage in BALANCED else "  (not balanced)"
+        report.add(f"{stage:<10} {count:<10} {slack + ' ps':<12} {endpoint}{note}")
+    missing = [stage for stage in BALANCED if stage not in slacks]
+    if missing:
+        raise CannotRun(f"no slack for {', '.join(missing)}, see {log}")
     report.add("setup at SS (0.63 V, 100 C), propagated clocks, extracted parasitics, func mode")
     report.add()
+    slacks = {stage: slacks[stage] for stage in BALANCED}
     spread = max(slacks.values()) - min(slacks.values())
     report.judge(spread <= SPREAD, f"MAC stage slack spread {spread:.1f} ps, from {min(slacks.values()):.1f} to "
                  f"{max(slacks.values()):.1f} ps (at most {SPREAD:.0f} ps)")
