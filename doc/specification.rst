@@ -380,6 +380,11 @@ PE pipeline
 The estimates include clock-to-output and setup. The figures measured at the
 first placement are kept in the run records.
 
+Stages 1 to 3 are the MAC stages. Their worst setup slacks at SS in the
+routed tile must lie within 50 ps of each other, which the own check
+mac_stages measures. The operand stage carries only the crossbar and is
+reported beside them, outside the balance.
+
 The operand registers, the three pipeline stages, the accumulator entries and
 the register-file entries are clock-gated with test-enabled ICG cells
 (``cgra_clock_gate``). A gate's enable is the load condition of its register

@@ -231,3 +231,14 @@ route. The commit is the one whose RTL and scripts made the run.
      - 0
      - tile 22,712, top 17,869 placed
      - `clean build 1 <clean_build_1.rst>`_
+   * - clean-build-2
+     - 38755b9
+     - both levels, ``make signoff`` from a fresh checkout
+     - GDS of both levels, full sign-off of both, own checks
+     - tile +5.0, top +7.0 (sign-off)
+     - 0
+     - tile +5.5, top +4.35 (sign-off)
+     - 0
+     - 0
+     - tile 22,712, top 17,878 placed
+     - `clean build 2 <clean_build_2.rst>`_
