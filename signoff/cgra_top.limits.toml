@@ -56,3 +56,13 @@ min = 4.0
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 16.0
+
+# outline of the 4x4 tile grid and its strips, as the specification derives it
+[[goal]]
+figure = "die_area_um2"
+max = 110631.0
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "max(die_width_um, die_height_um) / min(die_width_um, die_height_um)"
+max = 1.2
