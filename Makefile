@@ -19,11 +19,14 @@ ODB_PYTHON := openroad -python -no_splash -exit
 .PHONY: FORCE tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-check tile-check-bad tile-early ci-tile \
   tile-clone tile-stitch tile-cts tile-groute tile-route tile-eco tile-final tile-views tile-views-early
 
-# The signature of a stage is the hash of its inputs and settings. It is
-# rewritten only when that hash changes, so a stage reruns only then.
+# The signature of a stage is the hash of every file that its scripts read
+# or source, kit files included, and of its settings. It is rewritten only
+# when that hash changes, so a stage reruns only then. The hashed files are
+# listed beside it, and a missing one stops the build.
 define signature
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } | sha256sum > $(STAMPS)/$(1).new
+	@sha256sum $(2) > $(STAMPS)/$(1).inputs
+	@{ cat $(STAMPS)/$(1).inputs; echo '$(3)'; } | sha256sum > $(STAMPS)/$(1).new
 	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; fi
 endef
 
@@ -37,6 +40,10 @@ define run
 endef
 
 COMMON_TCL := flow/scripts/tile_common.tcl
+
+# kit files that the timing stages read
+KIT_TIMING := $(SLOW_LIBS) $(FAST_LIBS) $(KIT_DIR)/setRC.tcl
+KIT_EXTRACTION := $(KIT_DIR)/rcx_patterns.rules
 
 # synthesis
 $(STAMPS)/synth.sha: FORCE
@@ -55,7 +62,7 @@ tile-synth: $(TILE_DIR)/synth.odb
 
 # floorplan, pins and taps
 $(STAMPS)/floorplan.sha: $(TILE_DIR)/synth.odb FORCE
-	$(call signature,floorplan,$< flow/scripts/tile_floorplan.tcl $(COMMON_TCL) constraints/tile/func.sdc,$(TAP_CELL) $(TIE_CELL_LOW) $(TIE_CELL_HIGH))
+	$(call signature,floorplan,$< flow/scripts/tile_floorplan.tcl $(COMMON_TCL) constraints/tile/func.sdc $(SLOW_LIBS) $(FAST_LIBS) $(KIT_DIR)/openRoad/make_tracks.tcl,$(TAP_CELL) $(TIE_CELL_LOW) $(TIE_CELL_HIGH))
 
 $(TILE_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call run,floorplan,$(OPENROAD) flow/scripts/tile_floorplan.tcl)
@@ -82,7 +89,7 @@ tile-scan: $(TILE_DIR)/scan.odb
 
 # placement
 $(STAMPS)/place.sha: $(TILE_DIR)/scan.odb FORCE
-	$(call signature,place,$< flow/scripts/place.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc,$(DONT_USE))
+	$(call signature,place,$< flow/scripts/place.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(KIT_TIMING),$(DONT_USE))
 
 $(TILE_DIR)/placed.odb: $(STAMPS)/place.sha
 	$(call run,place,$(OPENROAD) flow/scripts/place.tcl)
@@ -91,7 +98,7 @@ tile-place: $(TILE_DIR)/placed.odb
 
 # register cloning
 $(STAMPS)/clone.sha: $(TILE_DIR)/placed.odb FORCE
-	$(call signature,clone,$< flow/scripts/tile_clone.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc,$(DONT_USE))
+	$(call signature,clone,$< flow/scripts/tile_clone.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(KIT_TIMING),$(DONT_USE))
 
 $(TILE_DIR)/cloned.odb: $(STAMPS)/clone.sha
 	$(call run,clone,$(OPENROAD) flow/scripts/tile_clone.tcl)
@@ -100,7 +107,7 @@ tile-clone: $(TILE_DIR)/cloned.odb
 
 # scan chains
 $(STAMPS)/stitch.sha: $(TILE_DIR)/cloned.odb FORCE
-	$(call signature,stitch,$< flow/scripts/tile_stitch.tcl $(COMMON_TCL))
+	$(call signature,stitch,$< flow/scripts/tile_stitch.tcl $(COMMON_TCL),$(TAP_CELL))
 
 $(TILE_DIR)/stitched.odb: $(STAMPS)/stitch.sha
 	$(call run,stitch,$(OPENROAD) flow/scripts/tile_stitch.tcl)
@@ -109,7 +116,7 @@ tile-stitch: $(TILE_DIR)/stitched.odb
 
 # clock tree and timing repair
 $(STAMPS)/cts.sha: $(TILE_DIR)/stitched.odb FORCE
-	$(call signature,cts,$< flow/scripts/tile_cts.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc,$(DONT_USE))
+	$(call signature,cts,$< flow/scripts/tile_cts.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(KIT_TIMING),$(DONT_USE) $(TAP_CELL))
 
 $(TILE_DIR)/cts.odb: $(STAMPS)/cts.sha
 	$(call run,cts,$(OPENROAD) flow/scripts/tile_cts.tcl)
@@ -118,7 +125,7 @@ tile-cts: $(TILE_DIR)/cts.odb
 
 # global route
 $(STAMPS)/groute.sha: $(TILE_DIR)/cts.odb FORCE
-	$(call signature,groute,$< flow/scripts/tile_groute.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc,$(DONT_USE))
+	$(call signature,groute,$< flow/scripts/tile_groute.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(KIT_TIMING),$(DONT_USE))
 
 $(TILE_DIR)/groute.odb: $(STAMPS)/groute.sha
 	$(call run,groute,$(OPENROAD) flow/scripts/tile_groute.tcl)
@@ -136,7 +143,7 @@ tile-route: $(TILE_DIR)/routed.odb
 
 # ECO on the routed database: flavor swaps for the last setup and slew misses
 $(STAMPS)/eco.sha: $(TILE_DIR)/routed.odb FORCE
-	$(call signature,eco,$< flow/scripts/tile_eco.tcl flow/scripts/extract_spef.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc)
+	$(call signature,eco,$< flow/scripts/tile_eco.tcl flow/scripts/extract_spef.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(KIT_TIMING) $(KIT_EXTRACTION))
 
 $(TILE_DIR)/eco.odb: $(STAMPS)/eco.sha
 	$(call run,eco,$(OPENROAD) flow/scripts/tile_eco.tcl)
@@ -145,7 +152,7 @@ tile-eco: $(TILE_DIR)/eco.odb
 
 # hand-off files: database, DEF, netlist, parasitics and GDS
 $(STAMPS)/final.sha: $(TILE_DIR)/eco.odb FORCE
-	$(call signature,final,$< flow/scripts/tile_final.tcl scripts/stream_gds.sh $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc)
+	$(call signature,final,$< flow/scripts/tile_final.tcl scripts/stream_gds.sh $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(KIT_TIMING) $(KIT_EXTRACTION) $(CELL_LEFS) $(TOP_CELL_GDS))
 
 $(TILE_DIR)/final.odb: $(STAMPS)/final.sha
 	$(call run,final,$(OPENROAD) flow/scripts/tile_final.tcl)
@@ -275,7 +282,8 @@ picture-routed: $(TILE_DIR)/final.odb $(TOP_DIR)/final.odb
 # synthesis beside the tile's flow, the tile's sign-off beside the top's flow
 # (TOP_THREADS plus TILE_SIGNOFF_JOBS cores), and the own checks (4 sessions)
 # beside the top's sign-off (TOP_SIGNOFF_JOBS), all but ir_sum. Each step's time goes to
-# build/checks/times.txt.
+# build/checks/times.txt. SIGNOFF_ARGS reaches both sign-off runs (--record
+# for a build whose figures are to be kept).
 # ir_sum reads both sign-off runs' results, so it runs after the top's
 # sign-off; the others run beside it.
 OWN_CHECKS := utilization slvt clocks mac_stages clone_equivalence clone_loads \
@@ -283,6 +291,7 @@ OWN_CHECKS := utilization slvt clocks mac_stages clone_equivalence clone_loads \
 OWN_CHECKS_AFTER := ir_sum
 TILE_SIGNOFF_JOBS ?= 3
 TOP_SIGNOFF_JOBS ?= 10
+SIGNOFF_ARGS ?=
 
 define timed
 ( s=$$(date +%s); $(2); r=$$?; echo "$(1) $$(( $$(date +%s) - s )) s exit $$r" >> build/checks/times.txt; exit $$r )
@@ -295,12 +304,12 @@ signoff:
 	$(call timed,top-synth,$(MAKE) --no-print-directory top-synth > build/checks/top_synth.log 2>&1) & synth=$$!; \
 	$(call timed,tile-views,$(MAKE) --no-print-directory tile-views) || status=1; \
 	wait $$synth || { status=1; tail -n 20 build/checks/top_synth.log; }; \
-	$(call timed,signoff-tile,signoff run signoff/cgra_tile.toml -j $(TILE_SIGNOFF_JOBS) > build/checks/signoff_tile.log 2>&1) & tile=$$!; \
+	$(call timed,signoff-tile,signoff run signoff/cgra_tile.toml -j $(TILE_SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff_tile.log 2>&1) & tile=$$!; \
 	$(call timed,top-final,$(MAKE) --no-print-directory top-final) || status=1; \
 	wait $$tile || status=1; \
 	tail -n 1 build/checks/signoff_tile.log; \
 	$(call timed,own-checks,scripts/own_checks.sh $(OWN_CHECKS) > build/checks/own_checks.log 2>&1) & own=$$!; \
-	$(call timed,signoff-top,signoff run signoff/cgra_top.toml -j $(TOP_SIGNOFF_JOBS) > build/checks/signoff_top.log 2>&1) || status=1; \
+	$(call timed,signoff-top,signoff run signoff/cgra_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/checks/signoff_top.log 2>&1) || status=1; \
 	tail -n 1 build/checks/signoff_top.log; \
 	wait $$own || status=1; \
 	$(call timed,own-checks-after,scripts/own_checks.sh $(OWN_CHECKS_AFTER) >> build/checks/own_checks.log 2>&1) || status=1; \
