@@ -11,10 +11,6 @@ source [file dirname [info script]]/tile_common.tcl
 read_db $::env(TILE_DIR)/routed.odb
 set dir $::env(TILE_DIR)
 read_libraries
-set ::clock_tree_built 1
-read_constraints constraints/tile/func.sdc
-read_constraints constraints/tile/clock_driver.sdc
-set_propagated_clock [all_clocks]
 
 # parasitics of the routed wires, extracted as for the hand-off, in a
 # session of its own, since extraction drops the router's patches from the
@@ -22,6 +18,15 @@ set_propagated_clock [all_clocks]
 exec env EXTRACT_DB=$dir/routed.odb EXTRACT_SPEF=$dir/eco_before.spef \
   openroad -no_splash -no_init -exit [file dirname [info script]]/extract_spef.tcl \
   >@ stdout 2>@ stderr
+
+# The SPEF is read before the constraints, so that the mean clock arrival
+# that sets the port budgets' reference is taken on extracted wires, as in
+# sign-off, and again after them so that the port loads count.
+set ::clock_tree_built 1
+read_spef $dir/eco_before.spef
+read_constraints constraints/tile/func.sdc
+read_constraints constraints/tile/clock_driver.sdc
+set_propagated_clock [all_clocks]
 read_spef $dir/eco_before.spef
 
 # times in ps, the unit of the libraries

@@ -15,6 +15,7 @@ write_spef $dir/final.spef
 # timing on the extracted wires
 read_libraries
 set ::clock_tree_built 1
+read_spef $dir/final.spef
 read_constraints constraints/tile/func.sdc
 read_constraints constraints/tile/clock_driver.sdc
 set_propagated_clock [all_clocks]
