@@ -18,7 +18,8 @@ proc read_top_constraints {} {
   read_constraints constraints/top/func.sdc
   unset_case_analysis [get_ports scan_en]
   set_max_fanout 16 [current_design]
-  set_max_transition 150 [current_design]
+  set ::slew_target 150
+  set_max_transition $::slew_target [current_design]
 }
 
 proc time_ps {seconds} {
@@ -82,7 +83,11 @@ proc report_stage_timing {stage note} {
     puts $report [format "%-28s %10s %12s %10d" $label [time_ps $worst] [time_ps $total] \
       [violations $scene $side]]
   }
-  puts $report "slew violations              [sta::max_slew_violation_count]"
+  if {[info exists ::slew_target]} {
+    puts $report "slew over $::slew_target ps (repair)    [sta::max_slew_violation_count]"
+  } else {
+    puts $report "slew violations              [sta::max_slew_violation_count]"
+  }
   puts $report "capacitance violations       [sta::max_capacitance_violation_count]"
   puts $report ""
   close $report

@@ -28,8 +28,11 @@ write_verilog -remove_cells $physical $::env(TOP_DIR)/final.v
 extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
 write_spef $::env(TOP_DIR)/final.spef
 
+# The report reads the signed-off constraints alone. The repair stages'
+# 150 ps slew target would count as violations here (58 pins in clean
+# build 2, up to 158 ps), where the limit is the library's 320 ps.
 set ::clock_tree_built 1
 read_spef $::env(TOP_DIR)/final.spef
-read_top_constraints
+read_constraints constraints/top/func.sdc
 read_spef $::env(TOP_DIR)/final.spef
 report_stage_timing final "propagated clocks, extracted parasitics"
