@@ -42,7 +42,7 @@ global_connect
 
 # legalization of the repair
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

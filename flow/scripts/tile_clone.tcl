@@ -214,7 +214,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20
 global_connect
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

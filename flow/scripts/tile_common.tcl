@@ -63,3 +63,67 @@ proc core_area {} {
 proc write_stage {name} {
   write_db $::env(TILE_DIR)/$name.odb
 }
+
+# mirroring
+# optimize_mirroring takes nets of equal length in the order of their
+# pointers, so it flipped a different cell from one run to the next (run
+# top-place-repeat). The same greedy pass runs here with ties taken in net
+# order, which repeats.
+proc net_length {net} {
+  set box [$net getTermBBox]
+  return [expr {[$box dx] + [$box dy]}]
+}
+
+proc mirror_cells {} {
+  set block [ord::get_db_block]
+  set lengths {}
+  set counted [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] > 100} {
+      continue
+    }
+    dict set counted $net 1
+    lappend lengths [list $net [net_length $net]]
+  }
+
+  set candidates [dict create]
+  foreach entry [lsort -integer -decreasing -index 1 $lengths] {
+    set net [lindex $entry 0]
+    set box [$net getTermBBox]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isCore] || [$inst isFixed] || [dict exists $candidates $inst]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$found && ($x == [$box xMin] || $x == [$box xMax] || $y == [$box yMin] || $y == [$box yMax])} {
+        dict set candidates $inst 1
+      }
+    }
+  }
+
+  set mirror {R0 MY MY R0 MX R180 R180 MX R90 MXR90 MXR90 R90 R270 MYR90 MYR90 R270}
+  set mirrored 0
+  foreach inst [dict keys $candidates] {
+    set before [cell_net_length $inst $counted]
+    set orient [$inst getOrient]
+    $inst setLocationOrient [dict get $mirror $orient]
+    if {[cell_net_length $inst $counted] > $before} {
+      $inst setLocationOrient $orient
+    } else {
+      incr mirrored
+    }
+  }
+  puts "mirrored $mirrored of [dict size $candidates] cells"
+}
+
+proc cell_net_length {inst counted} {
+  set length 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $counted $net]} {
+      incr length [net_length $net]
+    }
+  }
+  return $length
+}

@@ -52,7 +52,7 @@ repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

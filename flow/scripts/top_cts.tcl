@@ -384,7 +384,7 @@ repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 puts "[join_strips_by_place] repair buffers join the strips they stand in"
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

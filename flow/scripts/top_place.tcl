@@ -65,7 +65,7 @@ global_connect
 
 # legalization
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 
