@@ -221,6 +221,7 @@ FORCE:
 
 include flow/top/top.mk
 include $(wildcard flow/checks/*.mk)
+include flow/handoff.mk flow/pictures.mk
 
 # continuous integration
 # The function checks of both levels and the tile flow run side by side; the
