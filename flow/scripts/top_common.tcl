@@ -97,3 +97,84 @@ proc report_stage_timing {stage note} {
     -fields {fanout cap slew} -digits 1 >> $file
   unset_case_analysis [get_ports scan_en]
 }
+
+# Global-route parasitics with the clock nets brought near extraction. The
+# kit's layer capacitance is fitted on signal wires among neighbours. The
+# clock trunk, at double spacing (clock_spaced), extracts at about half of
+# it. The other clock nets read 5 to 10% high in capacitance and 18% high in
+# resistance, because their global routes run longer than the detailed ones,
+# and 0.8 of the capacitance alone brings their delay to extraction's.
+# The estimate is scaled in a SPEF and read back whole, because read_spef
+# drops every net that its file leaves out. The estimate's SPEF also leaves
+# out the capacitance at pin nodes, which is put back spread over the pins.
+proc estimate_routed_parasitics {} {
+  set file $::env(TOP_DIR)/groute_estimate.spef
+  estimate_parasitics -global_routing -spef_file $file
+
+  set scales {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set scale [expr {[$net getNonDefaultRule] eq "NULL" ? 0.8 : 0.5}]
+    dict set scales [string map {\\ {}} [$net getName]] $scale
+  }
+
+  # one file a scene, named after the scene when there are several
+  set scenes [sta::scenes]
+  foreach scene $scenes {
+    set estimate $file
+    if {[llength $scenes] > 1} {
+      set estimate [file rootname $file]_$scene.spef
+    }
+    set channel [open $estimate]
+    set sections [split [string map [list "\n*D_NET " \x01] [read $channel]] \x01]
+    close $channel
+
+    set rewritten [list [lindex $sections 0]]
+    foreach section [lrange $sections 1 end] {
+      set lines [split $section \n]
+      lassign [split [lindex $lines 0]] name total
+      set scale 1.0
+      if {[dict exists $scales [string map {\\ {}} $name]]} {
+        set scale [dict get $scales [string map {\\ {}} $name]]
+      }
+      set net [list "$name [expr {$total * $scale}]"]
+      set part ""
+      set pins {}
+      set index 0
+      set sum 0.0
+      foreach line [lrange $lines 1 end] {
+        set fields [split $line]
+        set first [lindex $fields 0]
+        if {$first eq "*I" || $first eq "*P"} {
+          lappend pins [lindex $fields 1]
+        } elseif {$first eq "*RES"} {
+          set missing [expr {($total - $sum) / max(1, [llength $pins])}]
+          if {$missing > 0} {
+            foreach pin $pins {
+              lappend net "[incr index] $pin [expr {$missing * $scale}]"
+            }
+          }
+        } elseif {$part eq "*CAP" && [llength $fields] == 3} {
+          set index $first
+          set sum [expr {$sum + [lindex $fields 2]}]
+          set line "$first [lindex $fields 1] [expr {[lindex $fields 2] * $scale}]"
+        }
+        if {[string index $first 0] eq "*" && $first ni {*I *P}} {
+          set part $first
+        }
+        lappend net $line
+      }
+      lappend rewritten [join $net \n]
+    }
+
+    set channel [open $estimate w]
+    puts -nonewline $channel [join $rewritten "\n*D_NET "]
+    close $channel
+    # Reduced models stay with their nets, so the resizer estimates again
+    # only the nets that it changes.
+    read_spef -reduce -corner $scene $estimate
+  }
+  puts "clock nets scaled to extraction: [dict size $scales]"
+}

@@ -12,7 +12,11 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 global_route -congestion_report_file $::env(TOP_DIR)/reports/congestion.rpt -verbose
-estimate_parasitics -global_routing
+estimate_routed_parasitics
+
+# The constraints are read again, so that the port budgets' reference
+# register is chosen on the routed estimate and not on placement's.
+read_top_constraints
 report_stage_timing groute_before_repair "propagated clocks, global route parasitics, before repair"
 
 # clock balance on the global routes
@@ -47,21 +51,31 @@ if {[llength $rebalanced] > 0} {
   detailed_placement
   estimate_parasitics -placement
   global_route -congestion_report_file $::env(TOP_DIR)/reports/congestion.rpt
-  estimate_parasitics -global_routing
+  estimate_routed_parasitics
   set arrival [measure]
 }
 
 # repair on the global routes
+# Even with the clock nets scaled, the result edge's entry registers read
+# hold about 10 ps better here than after extraction (run
+# top-groute-estimate), because their launch clocks on the east branch and
+# their short data nets are estimated long. Their capture pins carry that
+# much more hold uncertainty for the repair. The margin covers the 5 ps that
+# single endpoints still stray from extraction, so that the extracted top
+# keeps the ECO's 4 ps hold target before any patch.
+set entry_clocks [get_pins u_result_edge/entry*/CLK]
+set_clock_uncertainty -hold 18 $entry_clocks
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
+unset_clock_uncertainty -hold $entry_clocks
 puts "[join_strips_by_place] repair buffers join the strips they stand in"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(TOP_DIR)/reports/congestion_repair.rpt
 check_placement -verbose
 global_connect
-estimate_parasitics -global_routing
+estimate_routed_parasitics
 
 # antennas
 # The ASAP7 technology LEF states no antenna rules, so the check has nothing
