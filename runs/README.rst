@@ -242,3 +242,58 @@ route. The commit is the one whose RTL and scripts made the run.
      - 0
      - tile 22,712, top 17,878 placed
      - `clean build 2 <clean_build_2.rst>`_
+   * - top-place-repeat
+     - 38755b9 and bed86de
+     - top, clean build 2's scan.odb, place to global route twice
+     - placement, clone, stitch, cts, global route, each twice at 12 threads
+     - as clean build 2
+     - as clean build 2
+     - as clean build 2
+     - not run
+     - not run
+     - 17,878 planned at place
+     - `top place repeat <top_place_repeat.rst>`_
+   * - top-groute-estimate
+     - 38755b9 (databases), 8d0ed71 (estimate)
+     - top, clean build 2's global route against its extraction
+     - global route timing with the clock nets scaled
+     - -8.4 (scaled estimate), -9.2 (extracted)
+     - not compared
+     - +1.2 (scaled estimate), -7.9 (extracted)
+     - 0
+     - not run
+     - as clean build 2
+     - `top global-route estimate <top_groute_estimate.rst>`_
+   * - tile-eco-spef
+     - d415b08
+     - tile, ECO and final on clean build 2's routed tile
+     - ECO, final; sign-off timing groups
+     - +12.0 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - as clean build 2
+     - as clean build 2
+     - 22,712 as routed
+     - `tile ECO on extracted references <tile_eco_spef.rst>`_
+   * - tile-droute-1
+     - 38755b9 (databases)
+     - tile, detailed route trials on clean build 2's databases
+     - iteration 0 of detailed route; two trials stopped in detailed route
+     - +6.5 to -31.3 at global route
+     - not reported
+     - +5.5 to +8.7 at global route
+     - 0
+     - 12,613 to 13,706 after iteration 0
+     - as clean build 2
+     - `tile detailed route 1 <tile_droute_1.rst>`_
+   * - top-repeat-1
+     - 8d0ed71
+     - top, twice from equal inputs, tiles by clean build 2's views
+     - ECO in both runs, equal databases; patch running
+     - +6.4 after the ECO (flow)
+     - 0
+     - -4.0 after the ECO (flow)
+     - 0
+     - 0 router violations
+     - not counted
+     - `top repeat 1 <top_repeat_1.rst>`_
