@@ -2,7 +2,7 @@ Tile ECO on extracted references
 ================================
 
 The tile's ECO stage (flavor swaps on the routed tile) and its final
-report read the constraints before the SPEF, so sign-off's helper that
+report read the constraints before the SPEF, so sign-off's procedure that
 places each port budget at the register nearest the mean clock arrival
 chose that register on wires of zero length. The top's stages had shown the
 same order costing 10 ps. Commit d415b08 reads the SPEF first, the
