@@ -58,7 +58,8 @@
       "+test=restart +seed=4",
       "+test=stale +seed=6",
       "+test=credit_skew +seed=2",
-      "+test=tiles +seed=8"
+      "+test=tiles +seed=8",
+      "+test=hold_flush +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

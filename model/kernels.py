@@ -497,3 +497,56 @@ def tiles(regfiles):
             kernel.words[(row, column)] = [tiles_word(column, (context - column) % length)
                                            for context in range(length)]
     return kernel
+
+
+# hold_write
+# Column 0 loads route-through register 1 from the west input register in one late
+# context and holds it in all others, and sends it east in the next context. A MAC
+# that follows a MUL on the same entry writes the register file, and the entry is
+# sent east once the write can be read. In column 1 the lane of rows 1 and 3 is
+# passed south unregistered in one context, taken by the north input register of
+# the tile below, and sent east on lanes 0 and 2 in the next. Every other slot
+# passes the fresh sample.
+
+HOLD_LENGTH = 14
+HOLD_LOAD = 12
+HOLD_SHOW = 13
+HOLD_MUL = 2
+HOLD_MAC = 3
+HOLD_ENTRY = 5
+# a write by the operation of slot s is read from slot s + 5 on
+HOLD_READ = HOLD_MAC + 6
+HOLD_BYPASS = 7
+
+
+def hold_write_word(context):
+    settings = dict(out={EAST: WEST_IN}, route={1: ROUTE1})
+    if context == HOLD_LOAD:
+        settings["route"] = {1: WEST_IN}
+    elif context == HOLD_SHOW:
+        settings["out"] = {EAST: ROUTE1}
+    elif context == HOLD_MUL:
+        settings.update(a=WEST_IN, b=REGFILE, opcode=MUL, accumulator=2, rf_read=0)
+    elif context == HOLD_MAC:
+        settings.update(a=WEST_IN, b=REGFILE, opcode=MAC, accumulator=2, rf_read=1,
+                        rf_write=HOLD_ENTRY)
+    elif context == HOLD_READ:
+        settings.update(out={EAST: REGFILE}, rf_read=HOLD_ENTRY)
+    return word(**settings)
+
+
+def hold_write(seed=7):
+    rng = random.Random(seed)
+    kernel = Kernel("hold_write", HOLD_LENGTH, 4, every_context(HOLD_LENGTH))
+    for row in range(ROWS):
+        kernel.regfile[(row, 0)] = random_regfile(rng)
+        kernel.words[(row, 0)] = [hold_write_word(context) for context in range(HOLD_LENGTH)]
+        for column in range(1, COLUMNS):
+            kernel.words[(row, column)] = [word(out={EAST: WEST_IN})] * HOLD_LENGTH
+        words = kernel.words[(row, 1)]
+        if row % 2:
+            words[HOLD_BYPASS] = word(out={EAST: WEST_IN}, pass_out={SOUTH: WEST})
+        else:
+            words[HOLD_BYPASS] = word(out={EAST: WEST_IN}, bypass={NORTH})
+            words[HOLD_BYPASS + 1] = word(out={EAST: NORTH_IN})
+    return kernel

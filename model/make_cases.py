@@ -387,6 +387,12 @@ def cases():
              "long carry runs and rounding ties, every input register and accumulator "
              "entries 0 to 4, 6 and 7 of every tile",
              ROUNDING_EVENTS),
+        Case("hold_write", kernels.hold_write(), random_sets(21, 6 * kernels.HOLD_LENGTH),
+             "route-through register and MAC register-file write in column 0, south "
+             f"pass-out in column 1, {kernels.HOLD_LENGTH} contexts",
+             "route-through register 1 loaded in context 12 only and held in the others, "
+             "MAC after MUL on one entry writing the register file, read back on source 10, "
+             "a lane passed south unregistered into the north input register below"),
     ]
 
 

@@ -1620,6 +1620,126 @@ module cgra_top_tb;
     sender_skew = 0;
   endtask
 
+  // A STATUS read raised at a fixed cfg_clk edge is performed at a fixed clk edge,
+  // while the drain that it races ends one cycle earlier on each pass. The read
+  // therefore shows FLUSH on exactly as many passes as FLUSH has cycles.
+  task automatic drain_against_read(int offset, output logic [3:0] state);
+    logic [31:0] status;
+    int raise_edges;
+    longint now_ps;
+    longint sample_ps;
+    longint phase_ps;
+    longint first_edge_ps;
+    longint release_ps;
+
+    prepare_pass_case(CREDITS);
+    case_name = "flush_race";
+    start_streams();
+    ready_low = 1'b1;
+    register_write(ADDRESS_CONTROL, CONTROL_START);
+    wait_cycles(40);
+    register_write(ADDRESS_CONTROL, CONTROL_DRAIN);
+
+    // $realtime comes back in whole ns here, so take the falling cfg_clk edge nearest to it
+    now_ps = longint'($rtoi($realtime * 1000.0 + 0.5)) - longint'(cfg_phase_ps + CFG_PERIOD_PS / 2);
+    now_ps = (now_ps + longint'(CFG_PERIOD_PS / 2)) / longint'(CFG_PERIOD_PS) * longint'(CFG_PERIOD_PS);
+    now_ps = now_ps + longint'(cfg_phase_ps + CFG_PERIOD_PS / 2);
+
+    // skip a cfg_clk edge that falls on a clk edge, whose order in the simulator is arbitrary
+    first_edge_ps = longint'(clk_period_ps - clk_high_ps);
+    raise_edges = 16;
+    do begin
+      raise_edges = raise_edges + 1;
+      sample_ps = now_ps + longint'(raise_edges * CFG_PERIOD_PS + CFG_PERIOD_PS / 2);
+      phase_ps = (sample_ps - first_edge_ps) % longint'(clk_period_ps);
+    end while (phase_ps < 20 || phase_ps > longint'(clk_period_ps - 20));
+    release_ps = sample_ps - phase_ps + longint'((offset + 1) * clk_period_ps - clk_high_ps - 50);
+    if (release_ps <= now_ps) begin
+      give_up($sformatf("flush_race: offset %0d lies before the DRAIN", offset));
+    end
+
+    fork
+      begin
+        /* verilator lint_off ZERODLY */
+        #((release_ps - now_ps) * 1ps);
+        /* verilator lint_on ZERODLY */
+        ready_low = 1'b0;
+      end
+      begin
+        repeat (raise_edges - 1) @(negedge cfg_clk);
+        read_status(status);
+      end
+    join
+    state = status[3:0];
+
+    wait_state(STATE_STOPPED, FLAGS_NONE, 400);
+    wait_received(CREDITS);
+    wait_cycles(8);
+    if (receive_index != CREDITS) begin
+      fail($sformatf("flush_race: %0d result sets, expected %0d", receive_index, CREDITS));
+    end
+    check_set_counters(CREDITS, CREDITS);
+  endtask
+
+  task automatic flush_sweep();
+    logic [3:0] state;
+    int draining_reads;
+    int flush_reads;
+    int stopped_reads;
+    int offset;
+
+    load_pass_kernel();
+    draining_reads = 0;
+    flush_reads = 0;
+    stopped_reads = 0;
+    offset = 0;
+    while (stopped_reads < 3) begin
+      drain_against_read(offset, state);
+      case (state)
+        STATE_DRAINING: begin
+          if (flush_reads > 0 || stopped_reads > 0) begin
+            fail($sformatf("flush_race: DRAINING at offset %0d after FLUSH or STOPPED", offset));
+          end
+          draining_reads = draining_reads + 1;
+        end
+        STATE_FLUSH: begin
+          if (stopped_reads > 0) begin
+            fail($sformatf("flush_race: FLUSH at offset %0d after STOPPED", offset));
+          end
+          flush_reads = flush_reads + 1;
+        end
+        STATE_STOPPED: begin
+          stopped_reads = stopped_reads + 1;
+        end
+        default: begin
+          fail($sformatf("flush_race: state %04b at offset %0d", state, offset));
+        end
+      endcase
+      if (draining_reads == 0) begin
+        give_up($sformatf("flush_race: the first read, at offset %0d, found the drain over", offset));
+      end
+      offset = offset - 1;
+      if (offset < -60) begin
+        give_up("flush_race: STOPPED not read within 60 offsets");
+      end
+    end
+    $display("flush_race: DRAINING in %0d reads, FLUSH in %0d, then STOPPED", draining_reads, flush_reads);
+    if (flush_reads != 16) begin
+      fail($sformatf("flush_race: FLUSH read on %0d consecutive offsets, expected 16 cycles", flush_reads));
+    end
+    sender_enable = 1'b0;
+    receiver_check = 1'b0;
+  endtask
+
+  // a route-through register loaded in one context, a MAC writing the register file,
+  // then the FLUSH length after a drain
+  task automatic test_hold_flush();
+    power_up();
+    sender_delay = random_below(4);
+    run_case("hold_write", 1'b1);
+    flush_sweep();
+  endtask
+
   // watchdog
   task automatic watchdog(int limit_us);
     repeat (limit_us) #1us;
@@ -1671,6 +1791,7 @@ module cgra_top_tb;
       "stale": test_stale();
       "credit_skew": test_credit_skew();
       "tiles": test_tiles();
+      "hold_flush": test_hold_flush();
       default: give_up($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(40);

@@ -1,5 +1,6 @@
 import random
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 import pytest
@@ -10,7 +11,7 @@ import cgra_model as model
 import kernels
 import make_cases
 from cgra_model import (
-    ADD, CMP, EAST, MAC, MACC, MAG, MUL, NOP, SUB, WEST_IN, ZERO, ContextWord, Tile,
+    ADD, CMP, EAST, MAC, MACC, MAG, MUL, NOP, ROUTE1, SUB, WEST_IN, ZERO, ContextWord, Tile,
     alu, complex_product, join, parts, round_part,
 )
 from kernels import HALF, MINUS_ONE, PLUS_ONE, cx, word
@@ -395,6 +396,57 @@ def test_arith_rows(generated):
         earlier.append(writes)
         expected.append(list(results))
     assert [lanes[:3] for lanes in machine.results] == expected
+
+
+def test_hold_write(generated):
+    case, machine = generated["hold_write"]
+    length = kernels.HOLD_LENGTH
+
+    def column0(row, slot):
+        regfile = case.kernel.regfile[(row, 0)]
+        context = slot % length
+        if context == kernels.HOLD_SHOW:
+            return case.samples[slot - 2][row]
+        if context == kernels.HOLD_READ:
+            mac = slot - (kernels.HOLD_READ - kernels.HOLD_MAC)
+            first = complex_product(case.samples[mac - 2][row], regfile[0])
+            second = complex_product(case.samples[mac - 1][row], regfile[1])
+            total = [a + b for a, b in zip(first, second)]
+            return join(round_part(total[0]), round_part(total[1]))
+        return case.samples[slot - 1][row]
+
+    assert len(machine.results) == len(case.samples)
+    for index, lanes in enumerate(machine.results):
+        # result set n is east_out of column 0 in slot n + 1 and of column 1 in slot n + 2
+        for row in range(model.ROWS):
+            if row % 2 == 0 and (index + 2) % length == kernels.HOLD_BYPASS + 1:
+                expected = column0(row + 1, index + 1)
+            else:
+                expected = column0(row, index + 1)
+            assert lanes[row] == expected, (index, row)
+
+
+def test_hold_write_fields_reach_results():
+    samples = make_cases.random_sets(21, 6 * kernels.HOLD_LENGTH)
+    base = model.run(kernels.hold_write().setup(), samples).results
+
+    kernel = kernels.hold_write()
+    words = kernel.words[(0, 0)]
+    words[kernels.HOLD_MAC] = replace(words[kernels.HOLD_MAC], rf_write_enable=False)
+    changed = model.run(kernel.setup(), samples).results
+    assert [lanes[0] for lanes in changed] != [lanes[0] for lanes in base]
+
+    kernel = kernels.hold_write()
+    words = kernel.words[(0, 0)]
+    words[kernels.HOLD_LOAD] = replace(words[kernels.HOLD_LOAD], route=(ZERO, ROUTE1, ZERO, ZERO))
+    held = model.run(kernel.setup(), samples).results
+    assert [lanes[0] for lanes in held] != [lanes[0] for lanes in base]
+
+    kernel = kernels.hold_write()
+    words = kernel.words[(1, 1)]
+    words[kernels.HOLD_BYPASS] = replace(words[kernels.HOLD_BYPASS], pass_out=(0, 1, 1, 3))
+    crossed = model.run(kernel.setup(), samples).results
+    assert [lanes[0] for lanes in crossed] != [lanes[0] for lanes in base]
 
 
 def test_committed_vectors_match_model(generated):
