@@ -36,9 +36,10 @@ in its date line.
    * - eco.odb (SHA-256 acd8a5808e8e4b1b...), eco.rpt
      - equal
 
-The patch, the ECO after it, final.odb and GDS were still running in both
-folders when this record was written, so the two runs were not compared
-through final.odb. Stage times at 7 threads beside other jobs: place 233 s,
+The patch stages of both runs were started again from eco.odb and stopped
+in their first detailed route, 52 minutes in, to give the machine to clean
+build 3, so the two runs were not compared through final.odb. Their
+placed patch databases (patch_placed.odb) were equal. Stage times at 7 threads beside other jobs: place 233 s,
 cts 175 s, route 7,927 s (run b) and 6,342 s (run a, started again),
 ECO 385 and 391 s.
 
