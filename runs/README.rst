@@ -302,12 +302,12 @@ route. The commit is the one whose RTL and scripts made the run.
      - both levels, ``make signoff SIGNOFF_ARGS=--record`` from a fresh
        checkout
      - tile: GDS, sign-off with ``--record`` and with ``--release``; top:
-       hold patch (second detailed-route attempt) when recorded
-     - tile +12.0 (sign-off); top +2.4 extracted route, +12.1 after the
-       ECO (flow)
+       GDS, sign-off running when recorded
+     - tile +12.0 (sign-off); top +2.4 extracted route, +6.1 final
+       (flow)
      - 0
-     - tile +5.5 (sign-off); top -12.7 extracted route, -6.4 after the
-       ECO (flow)
+     - tile +5.5 (sign-off); top -12.7 extracted route, +3.2 final
+       (flow)
      - 0
      - tile 0 judged markers; top 0 router violations at route
      - tile 22,712 placed

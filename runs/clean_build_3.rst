@@ -32,9 +32,10 @@ the second start)::
      droute 6,601, eco 100, final 72, gds 10, views 113
    tile sign-off --record, -j 3, beside the top  3,890 s
    tile sign-off --release, -j 3, by hand        3,110 s  (22:28 to 23:20)
-   top, tile views to the patch              floorplan 29, pdn 8, scan 2,
-                                             place 459, clone 70, stitch 78,
-                                             cts 264, route 5,657, eco 203
+   top, tile views to GDS, second start      10,502 s  (2 h 55 min)
+     floorplan 29, pdn 8, scan 2, place 459, clone 70, stitch 78,
+     cts 264, route 5,657, eco 203, patch 4,412, patch_eco 155,
+     final 50, gds 14
 
 The tile's stages took 46% longer than in clean build 2, because two top
 runs of 7 threads each (the patch stages of run top-repeat-1) ran beside
@@ -42,9 +43,10 @@ it for its first 52 minutes, and the mutant draws of another seed and the
 bench work for them ran beside it throughout. Those runs were stopped at
 19:31 and took no part in the build.
 
-This record was written while the top's patch was in its second detailed
-route attempt (23:50), so the top's patch, final and GDS stages, its
-sign-off, the own checks and the release run of the top are not in it.
+The top's final stage ended at 00:19. This record was written while the
+top's sign-off with ``--record`` (``-j 11``), the own checks, and by hand the
+top's release run (``-j 3``) and its drc with another seed (``-j 1``) were
+running, so their results are not in it.
 
 Tile
 ----
@@ -97,7 +99,16 @@ Top
                                  35 min on DRT-1231 at
                                  u_sample_edge/entry[1].value[45] SI and
                                  entry[2].value[52] SI, whose nets lost
-                                 their wires for the second attempt
+                                 their wires; the second attempt routed
+                                 to 0 violations in 7 passes; 4,412 s
+   ECO after the patch           before: setup -12.7 ps, hold at FF +3.3 ps
+                                 2 tap, 123 setup and 24 hold swaps
+                                 after: setup +4.1 ps, hold at FF +2.4 ps
+   final report                  setup +6.1 ps at SS, hold +3.2 ps at FF,
+                                 +8.9 ps at SS; 0 slew and 0 capacitance
+                                 violations against the signed-off SDC
+                                 (58 slew violations in clean build 2's
+                                 final report, against the repair target)
 
 Against clean build 2, setup after the extracted route is 16 ps better
 (+2.4 against -13.6 ps) and hold at FF 3 ps worse (-12.7 against -9.5 ps,
