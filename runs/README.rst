@@ -298,17 +298,15 @@ route. The commit is the one whose RTL and scripts made the run.
      - not counted
      - `top repeat 1 <top_repeat_1.rst>`_
    * - clean-build-3
-     - 79ed584
+     - 79ed584 (build), 1c11852 (release sign-off)
      - both levels, ``make signoff SIGNOFF_ARGS=--record`` from a fresh
-       checkout
-     - tile: GDS, sign-off with ``--record`` and with ``--release``; top:
-       GDS, sign-off running when recorded
-     - tile +12.0 (sign-off); top +2.4 extracted route, +6.1 final
-       (flow)
+       checkout; release build of release 1.0
+     - GDS of both levels; sign-off with ``--record`` and with
+       ``--release`` at both levels; own checks; ``make handoff``
+     - tile +12.0, top +8.2 (sign-off); flat +10.7
      - 0
-     - tile +5.5 (sign-off); top -12.7 extracted route, +3.2 final
-       (flow)
+     - tile +5.5, top +3.0 (sign-off); flat +3.0
      - 0
-     - tile 0 judged markers; top 0 router violations at route
-     - tile 22,712 placed
+     - 0 router violations; 0 judged drc markers at both levels
+     - tile 22,712, top 18,712 placed
      - `clean build 3 <clean_build_3.rst>`_
