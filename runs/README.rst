@@ -310,3 +310,14 @@ route. The commit is the one whose RTL and scripts made the run.
      - 0 router violations; 0 judged drc markers at both levels
      - tile 22,712, top 18,712 placed
      - `clean build 3 <clean_build_3.rst>`_
+   * - top-repeat-2
+     - 79ed584
+     - top, clean build 3's ECO database, patch to GDS again at 12 threads
+     - patch, patch ECO, final, GDS
+     - as clean build 3
+     - as clean build 3
+     - as clean build 3
+     - not run
+     - 0 router violations after the patch's second attempt
+     - as clean build 3
+     - `clean build 3 <clean_build_3.rst>`_ (Repeat)

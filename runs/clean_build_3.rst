@@ -345,6 +345,36 @@ Repeat
 ------
 
 Clean build 3's tile repeated clean build 2 byte for byte from placement
-through the detailed route. The two top runs of run top-repeat-1, equal
-through the ECO, were stopped in their patch stages to give the machine to
-this build, so the top's repeat through final.odb was not shown.
+through the detailed route. The two top runs of run top-repeat-1 (commit
+8d0ed71, whose flow, constraints and RTL equal those of 79ed584; tiles by
+clean build 2's views; 7 threads), equal through the ECO, were stopped in
+their patch stages to give the machine to this build.
+
+After the release runs, the top's stages from the ECO's database to the
+GDS were run again at 12 threads, as in the build: a fresh checkout of
+79ed584 at the build's own path, on a copy of the build folder without
+the patch, patch ECO, final and GDS results and their signatures
+(``make top-final THREADS=14 TOP_THREADS=12``). Make reran the tile's
+views first, because that stage goes by file dates and the checkout's
+files were newer; the four views came out byte-equal. A first attempt from
+another checkout path had begun to rerun the top's floorplan as well,
+because the stage signatures name the tile's abstract by its absolute path;
+it was stopped. The patch took 5,147 s beside a CI run, and its first
+detailed route stopped on DRT-1231 at the same two scan inputs as in the
+build, after the same violation counts. Compared with the build's files::
+
+   patch_placed.odb, patch.odb, patch_eco.odb    byte-equal (cmp)
+   final.odb, final.v, final.def                 byte-equal (cmp)
+   patch.spef, final.spef                        equal but for the *DATE line
+   final.gds                                     equal but for the BGNLIB and
+                                                 BGNSTR dates, 7,961,845
+                                                 records (scripts/compare_gds.py)
+
+``scripts/compare_gds.py`` was seen to fail on bad inputs: a copy of the
+tile's GDS with one coordinate byte changed (exit 1, "record 9 differs")
+and one cut short (exit 2).
+
+So the top repeats from the ECO's database through final.odb at 12 threads,
+and from synthesis through the ECO at 7 threads (run top-repeat-1), but
+one pair of runs from synthesis through final.odb at one thread count was
+not run.
