@@ -26,6 +26,7 @@ ODB_PYTHON := openroad -python -no_splash -exit
 define signature
 	@mkdir -p $(STAMPS)
 	@sha256sum $(2) > $(STAMPS)/$(1).inputs
+	@sed -i 's|  $(CURDIR)/|  |' $(STAMPS)/$(1).inputs
 	@{ cat $(STAMPS)/$(1).inputs; echo '$(3)'; } | sha256sum > $(STAMPS)/$(1).new
 	@if cmp -s $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; then rm $(STAMPS)/$(1).new; else mv $(STAMPS)/$(1).new $(STAMPS)/$(1).sha; fi
 endef
@@ -47,7 +48,7 @@ KIT_EXTRACTION := $(KIT_DIR)/rcx_patterns.rules
 
 # synthesis
 $(STAMPS)/synth.sha: FORCE
-	$(call signature,synth,$(TILE_RTL) flow/tile/config.mk flow/common.mk constraints/tile/func.sdc,$(DONT_USE))
+	$(call signature,synth,$(TILE_RTL) flow/tile/config.mk flow/common.mk constraints/tile/func.sdc $(SDC_TCL),$(DONT_USE))
 
 $(TILE_DIR)/synth.odb: $(STAMPS)/synth.sha
 	rm -rf $(ORFS_WORK)
@@ -62,7 +63,7 @@ tile-synth: $(TILE_DIR)/synth.odb
 
 # floorplan, pins and taps
 $(STAMPS)/floorplan.sha: $(TILE_DIR)/synth.odb FORCE
-	$(call signature,floorplan,$< flow/scripts/tile_floorplan.tcl $(COMMON_TCL) constraints/tile/func.sdc $(SLOW_LIBS) $(FAST_LIBS) $(KIT_DIR)/openRoad/make_tracks.tcl,$(TAP_CELL) $(TIE_CELL_LOW) $(TIE_CELL_HIGH))
+	$(call signature,floorplan,$< flow/scripts/tile_floorplan.tcl $(COMMON_TCL) constraints/tile/func.sdc $(SDC_TCL) $(SLOW_LIBS) $(FAST_LIBS) $(KIT_DIR)/openRoad/make_tracks.tcl,$(TAP_CELL) $(TIE_CELL_LOW) $(TIE_CELL_HIGH))
 
 $(TILE_DIR)/floorplan.odb: $(STAMPS)/floorplan.sha
 	$(call run,floorplan,$(OPENROAD) flow/scripts/tile_floorplan.tcl)
@@ -89,7 +90,7 @@ tile-scan: $(TILE_DIR)/scan.odb
 
 # placement
 $(STAMPS)/place.sha: $(TILE_DIR)/scan.odb FORCE
-	$(call signature,place,$< flow/scripts/place.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(KIT_TIMING),$(DONT_USE))
+	$(call signature,place,$< flow/scripts/place.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(SDC_TCL) $(KIT_TIMING),$(DONT_USE))
 
 $(TILE_DIR)/placed.odb: $(STAMPS)/place.sha
 	$(call run,place,$(OPENROAD) flow/scripts/place.tcl)
@@ -98,7 +99,7 @@ tile-place: $(TILE_DIR)/placed.odb
 
 # register cloning
 $(STAMPS)/clone.sha: $(TILE_DIR)/placed.odb FORCE
-	$(call signature,clone,$< flow/scripts/tile_clone.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(KIT_TIMING),$(DONT_USE))
+	$(call signature,clone,$< flow/scripts/tile_clone.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(SDC_TCL) $(KIT_TIMING),$(DONT_USE))
 
 $(TILE_DIR)/cloned.odb: $(STAMPS)/clone.sha
 	$(call run,clone,$(OPENROAD) flow/scripts/tile_clone.tcl)
@@ -116,7 +117,7 @@ tile-stitch: $(TILE_DIR)/stitched.odb
 
 # clock tree and timing repair
 $(STAMPS)/cts.sha: $(TILE_DIR)/stitched.odb FORCE
-	$(call signature,cts,$< flow/scripts/tile_cts.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(KIT_TIMING),$(DONT_USE) $(TAP_CELL))
+	$(call signature,cts,$< flow/scripts/tile_cts.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(SDC_TCL) $(KIT_TIMING),$(DONT_USE) $(TAP_CELL))
 
 $(TILE_DIR)/cts.odb: $(STAMPS)/cts.sha
 	$(call run,cts,$(OPENROAD) flow/scripts/tile_cts.tcl)
@@ -125,7 +126,7 @@ tile-cts: $(TILE_DIR)/cts.odb
 
 # global route
 $(STAMPS)/groute.sha: $(TILE_DIR)/cts.odb FORCE
-	$(call signature,groute,$< flow/scripts/tile_groute.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(KIT_TIMING),$(DONT_USE))
+	$(call signature,groute,$< flow/scripts/tile_groute.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(SDC_TCL) $(KIT_TIMING),$(DONT_USE))
 
 $(TILE_DIR)/groute.odb: $(STAMPS)/groute.sha
 	$(call run,groute,$(OPENROAD) flow/scripts/tile_groute.tcl)
@@ -143,7 +144,7 @@ tile-route: $(TILE_DIR)/routed.odb
 
 # ECO on the routed database: flavor swaps for the last setup and slew misses
 $(STAMPS)/eco.sha: $(TILE_DIR)/routed.odb FORCE
-	$(call signature,eco,$< flow/scripts/tile_eco.tcl flow/scripts/extract_spef.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(KIT_TIMING) $(KIT_EXTRACTION))
+	$(call signature,eco,$< flow/scripts/tile_eco.tcl flow/scripts/extract_spef.tcl $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(SDC_TCL) $(KIT_TIMING) $(KIT_EXTRACTION))
 
 $(TILE_DIR)/eco.odb: $(STAMPS)/eco.sha
 	$(call run,eco,$(OPENROAD) flow/scripts/tile_eco.tcl)
@@ -152,7 +153,7 @@ tile-eco: $(TILE_DIR)/eco.odb
 
 # hand-off files: database, DEF, netlist, parasitics and GDS
 $(STAMPS)/final.sha: $(TILE_DIR)/eco.odb FORCE
-	$(call signature,final,$< flow/scripts/tile_final.tcl scripts/stream_gds.sh $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(KIT_TIMING) $(KIT_EXTRACTION) $(CELL_LEFS) $(TOP_CELL_GDS))
+	$(call signature,final,$< flow/scripts/tile_final.tcl scripts/stream_gds.sh $(COMMON_TCL) constraints/tile/func.sdc constraints/tile/clock_driver.sdc $(SDC_TCL) $(KIT_TIMING) $(KIT_EXTRACTION) $(CELL_LEFS) $(TOP_CELL_GDS))
 
 $(TILE_DIR)/final.odb: $(STAMPS)/final.sha
 	$(call run,final,$(OPENROAD) flow/scripts/tile_final.tcl)
@@ -162,20 +163,28 @@ tile-final: $(TILE_DIR)/final.odb
 
 # views for the top: abstract, and a timing model a corner, each corner in a
 # session of its own
+# Their signatures hash the routed tile's database and parasitics, so a
+# checkout made later, whose files are newer, reruns no view.
 TILE_VIEWS := $(TILE_DIR)/views
-$(TILE_VIEWS)/cgra_tile.lef: $(TILE_DIR)/final.odb flow/scripts/tile_views.tcl
+$(STAMPS)/views_lef.sha: $(TILE_DIR)/final.odb FORCE
+	$(call signature,views_lef,$< flow/scripts/tile_views.tcl)
+
+$(TILE_VIEWS)/cgra_tile.lef: $(STAMPS)/views_lef.sha
 	@mkdir -p $(TILE_VIEWS)
 	$(call run,views_lef,VIEW=lef VIEW_DIR=$(TILE_VIEWS) $(OPENROAD) flow/scripts/tile_views.tcl)
 
-$(TILE_VIEWS)/cgra_tile_ss.lib: $(TILE_DIR)/final.odb flow/scripts/tile_views.tcl constraints/tile/func.sdc
+$(STAMPS)/views_lib.sha: $(TILE_DIR)/final.odb FORCE
+	$(call signature,views_lib,$< $(TILE_DIR)/final.spef flow/scripts/tile_views.tcl constraints/tile/func.sdc $(SDC_TCL) $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
+
+$(TILE_VIEWS)/cgra_tile_ss.lib: $(STAMPS)/views_lib.sha
 	@mkdir -p $(TILE_VIEWS)
 	$(call run,views_ss,VIEW=ss VIEW_DIR=$(TILE_VIEWS) VIEW_LIBS='$(SLOW_LIBS)' $(OPENROAD) flow/scripts/tile_views.tcl)
 
-$(TILE_VIEWS)/cgra_tile_ff.lib: $(TILE_DIR)/final.odb flow/scripts/tile_views.tcl constraints/tile/func.sdc
+$(TILE_VIEWS)/cgra_tile_ff.lib: $(STAMPS)/views_lib.sha
 	@mkdir -p $(TILE_VIEWS)
 	$(call run,views_ff,VIEW=ff VIEW_DIR=$(TILE_VIEWS) VIEW_LIBS='$(FAST_LIBS)' $(OPENROAD) flow/scripts/tile_views.tcl)
 
-$(TILE_VIEWS)/cgra_tile_tt.lib: $(TILE_DIR)/final.odb flow/scripts/tile_views.tcl constraints/tile/func.sdc
+$(TILE_VIEWS)/cgra_tile_tt.lib: $(STAMPS)/views_lib.sha
 	@mkdir -p $(TILE_VIEWS)
 	$(call run,views_tt,VIEW=tt VIEW_DIR=$(TILE_VIEWS) VIEW_LIBS='$(TYPICAL_LIBS)' $(OPENROAD) flow/scripts/tile_views.tcl)
 
@@ -183,11 +192,17 @@ tile-views: $(TILE_VIEWS)/cgra_tile.lef $(TILE_VIEWS)/cgra_tile_ss.lib $(TILE_VI
 
 # the same views from the global-routed tile, for an early start of the top
 EARLY_VIEWS := $(TILE_DIR)/views_groute
-$(EARLY_VIEWS)/cgra_tile.lef: $(TILE_DIR)/groute.odb flow/scripts/tile_views.tcl
+$(STAMPS)/early_views_lef.sha: $(TILE_DIR)/groute.odb FORCE
+	$(call signature,early_views_lef,$< flow/scripts/tile_views.tcl)
+
+$(EARLY_VIEWS)/cgra_tile.lef: $(STAMPS)/early_views_lef.sha
 	@mkdir -p $(EARLY_VIEWS)
 	$(call run,early_views_lef,VIEW=lef VIEW_SOURCE=groute VIEW_DIR=$(EARLY_VIEWS) $(OPENROAD) flow/scripts/tile_views.tcl)
 
-$(EARLY_VIEWS)/cgra_tile_%.lib: $(TILE_DIR)/groute.odb flow/scripts/tile_views.tcl constraints/tile/func.sdc
+$(STAMPS)/early_views_lib.sha: $(TILE_DIR)/groute.odb FORCE
+	$(call signature,early_views_lib,$< flow/scripts/tile_views.tcl constraints/tile/func.sdc $(SDC_TCL) $(KIT_DIR)/setRC.tcl $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS))
+
+$(EARLY_VIEWS)/cgra_tile_%.lib: $(STAMPS)/early_views_lib.sha
 	@mkdir -p $(EARLY_VIEWS)
 	$(call run,early_views_$*,VIEW=$* VIEW_SOURCE=groute VIEW_DIR=$(EARLY_VIEWS) \
 	  VIEW_LIBS='$(if $(filter ss,$*),$(SLOW_LIBS),$(if $(filter ff,$*),$(FAST_LIBS),$(TYPICAL_LIBS)))' \

@@ -10,6 +10,10 @@ VT_TAGS := L R SL
 # must reach ORFS on make's command line to take effect.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# The constraints source the sign-off command's SDC procedures, so every
+# stage that reads them hashes that file too.
+SDC_TCL := /opt/signoff/sdc.tcl
+
 # liberty by corner
 liberty = $(foreach vt,$(VT_TAGS), \
   $(KIT_LIBS)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \

@@ -45,6 +45,7 @@ TOP_PLACE_ENV := TOP_DIR=$(TOP_DIR) KIT_DIR=$(KIT_DIR) DONT_USE='$(DONT_USE)' \
 define top_signature
 	@mkdir -p $(TOP_STAMPS)
 	@sha256sum $(2) > $(TOP_STAMPS)/$(1).inputs
+	@sed -i 's|  $(CURDIR)/|  |' $(TOP_STAMPS)/$(1).inputs
 	@{ cat $(TOP_STAMPS)/$(1).inputs; echo '$(3)'; } | sha256sum > $(TOP_STAMPS)/$(1).new
 	@if cmp -s $(TOP_STAMPS)/$(1).new $(TOP_STAMPS)/$(1).sha; then rm $(TOP_STAMPS)/$(1).new; else mv $(TOP_STAMPS)/$(1).new $(TOP_STAMPS)/$(1).sha; fi
 endef
@@ -79,7 +80,7 @@ $(TOP_TILE_LEF): $(TOP_STAMPS)/views_lef.sha
 
 $(TOP_STAMPS)/views_lib.sha: FORCE
 	@test -f $(TILE_PLACED_DB) || { echo "no $(TILE_PLACED_DB): run make tile-place"; exit 1; }
-	$(call top_signature,views_lib,$(TILE_PLACED_DB) flow/scripts/top_views.tcl constraints/tile/func.sdc $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(KIT_DIR)/setRC.tcl,$(TILE_HAS_TREE))
+	$(call top_signature,views_lib,$(TILE_PLACED_DB) flow/scripts/top_views.tcl constraints/tile/func.sdc $(SDC_TCL) $(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS) $(KIT_DIR)/setRC.tcl,$(TILE_HAS_TREE))
 
 $(TOP_VIEWS)/cgra_tile_ss.lib: $(TOP_STAMPS)/views_lib.sha
 	@mkdir -p $(TOP_VIEWS)
@@ -100,7 +101,7 @@ top-tile-views: $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
 # synthesis
 # ORFS runs Yosys only. The tile is a black box, so the netlist needs no view.
 $(TOP_STAMPS)/synth.sha: FORCE
-	$(call top_signature,synth,$(wildcard rtl/*.sv) flow/top/config.mk flow/common.mk constraints/top/func.sdc,$(DONT_USE))
+	$(call top_signature,synth,$(wildcard rtl/*.sv) flow/top/config.mk flow/common.mk constraints/top/func.sdc $(SDC_TCL),$(DONT_USE))
 
 $(TOP_DIR)/synth.v: $(TOP_STAMPS)/synth.sha
 	rm -rf $(TOP_ORFS_WORK)
@@ -144,7 +145,7 @@ top-scan: $(TOP_DIR)/scan.odb
 
 # placement and timing at SS
 $(TOP_STAMPS)/place.sha: $(TOP_DIR)/scan.odb $(TOP_TILE_LIBS) FORCE
-	$(call top_signature,place,$(filter-out FORCE,$^) flow/scripts/top_place.tcl flow/scripts/top_strips.tcl flow/scripts/tile_common.tcl constraints/top/func.sdc $(KIT_TIMING),$(DONT_USE))
+	$(call top_signature,place,$(filter-out FORCE,$^) flow/scripts/top_place.tcl flow/scripts/top_strips.tcl flow/scripts/tile_common.tcl constraints/top/func.sdc $(SDC_TCL) $(KIT_TIMING),$(DONT_USE))
 
 $(TOP_DIR)/placed.odb: $(TOP_STAMPS)/place.sha
 	$(call top_run,place,$(TOP_PLACE_ENV) $(TOP_OPENROAD) flow/scripts/top_place.tcl)
@@ -176,7 +177,7 @@ TOP_CELL_GDS := $(foreach vt,$(VT_TAGS),$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_2201
 
 # sequencer registers, one copy for each tile column
 $(TOP_STAMPS)/clone.sha: $(TOP_DIR)/placed.odb $(TOP_TILE_LIBS) FORCE
-	$(call top_signature,clone,$(filter-out FORCE,$^) flow/scripts/top_clone.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(KIT_TIMING),$(DONT_USE) $(TAP_CELL))
+	$(call top_signature,clone,$(filter-out FORCE,$^) flow/scripts/top_clone.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(SDC_TCL) $(KIT_TIMING),$(DONT_USE) $(TAP_CELL))
 
 $(TOP_DIR)/clone.odb: $(TOP_STAMPS)/clone.sha
 	$(call top_run,clone,$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/scripts/top_clone.tcl)
@@ -185,7 +186,7 @@ top-clone: $(TOP_DIR)/clone.odb
 
 # scan chains
 $(TOP_STAMPS)/stitch.sha: $(TOP_DIR)/clone.odb $(TOP_TILE_LIBS) FORCE
-	$(call top_signature,stitch,$(filter-out FORCE,$^) flow/scripts/top_stitch.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(KIT_TIMING),$(DONT_USE) $(TAP_CELL))
+	$(call top_signature,stitch,$(filter-out FORCE,$^) flow/scripts/top_stitch.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(SDC_TCL) $(KIT_TIMING),$(DONT_USE) $(TAP_CELL))
 
 $(TOP_DIR)/stitch.odb: $(TOP_STAMPS)/stitch.sha
 	$(call top_run,stitch,$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/scripts/top_stitch.tcl)
@@ -194,7 +195,7 @@ top-stitch: $(TOP_DIR)/stitch.odb
 
 # clock trees and timing repair
 $(TOP_STAMPS)/cts.sha: $(TOP_DIR)/stitch.odb $(TOP_TILE_LIBS) FORCE
-	$(call top_signature,cts,$(filter-out FORCE,$^) flow/scripts/top_cts.tcl flow/scripts/top_clock.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(KIT_TIMING),$(DONT_USE) $(TAP_CELL))
+	$(call top_signature,cts,$(filter-out FORCE,$^) flow/scripts/top_cts.tcl flow/scripts/top_clock.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(SDC_TCL) $(KIT_TIMING),$(DONT_USE) $(TAP_CELL))
 
 $(TOP_DIR)/cts.odb: $(TOP_STAMPS)/cts.sha
 	$(call top_run,cts,$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/scripts/top_cts.tcl)
@@ -203,7 +204,7 @@ top-cts: $(TOP_DIR)/cts.odb
 
 # global and detailed routing and fill, with groute.odb on the way
 $(TOP_STAMPS)/route.sha: $(TOP_DIR)/cts.odb $(TOP_TILE_LIBS) FORCE
-	$(call top_signature,route,$(filter-out FORCE,$^) flow/scripts/top_route.tcl flow/scripts/top_clock.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(KIT_TIMING) $(KIT_EXTRACTION),$(DONT_USE) $(TOP_LAYERS) $(TAP_CELL))
+	$(call top_signature,route,$(filter-out FORCE,$^) flow/scripts/top_route.tcl flow/scripts/top_clock.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(SDC_TCL) $(KIT_TIMING) $(KIT_EXTRACTION),$(DONT_USE) $(TOP_LAYERS) $(TAP_CELL))
 
 $(TOP_DIR)/route.odb: $(TOP_STAMPS)/route.sha
 	$(call top_run,route,$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/scripts/top_route.tcl)
@@ -213,7 +214,7 @@ top-route: $(TOP_DIR)/route.odb
 # ECO on the routed database, timed on the route stage's extracted
 # parasitics: flavor swaps only, so no wire changes
 $(TOP_STAMPS)/eco.sha: $(TOP_DIR)/route.odb $(TOP_DIR)/route.spef $(TOP_TILE_LIBS) FORCE
-	$(call top_signature,eco,$(filter-out FORCE,$^) flow/scripts/top_eco.tcl flow/scripts/top_flavor.tcl flow/scripts/top_clock.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(KIT_TIMING) $(TYPICAL_LIBS),$(DONT_USE) $(TOP_LAYERS) $(TAP_CELL) 10.0)
+	$(call top_signature,eco,$(filter-out FORCE,$^) flow/scripts/top_eco.tcl flow/scripts/top_flavor.tcl flow/scripts/top_clock.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(SDC_TCL) $(KIT_TIMING) $(TYPICAL_LIBS),$(DONT_USE) $(TOP_LAYERS) $(TAP_CELL) 10.0)
 
 $(TOP_DIR)/eco.odb: $(TOP_STAMPS)/eco.sha
 	$(call top_run,eco,$(TOP_STAGE_ENV) TYPICAL_LIBS='$(TYPICAL_LIBS) $(CURDIR)/$(TOP_VIEWS)/cgra_tile_tt.lib' \
@@ -225,7 +226,7 @@ top-eco: $(TOP_DIR)/eco.odb
 # hold misses at FF the flavor swaps leave, with their nets routed again
 # and the rest of the wiring kept
 $(TOP_STAMPS)/patch.sha: $(TOP_DIR)/eco.odb $(TOP_DIR)/route.spef $(TOP_TILE_LIBS) FORCE
-	$(call top_signature,patch,$(filter-out FORCE,$^) flow/scripts/top_patch.tcl flow/scripts/top_patch_route.tcl flow/scripts/top_flavor.tcl flow/scripts/top_clock.tcl flow/scripts/extract_spef.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(KIT_TIMING) $(KIT_EXTRACTION),$(DONT_USE) $(TOP_LAYERS) $(TAP_CELL))
+	$(call top_signature,patch,$(filter-out FORCE,$^) flow/scripts/top_patch.tcl flow/scripts/top_patch_route.tcl flow/scripts/top_flavor.tcl flow/scripts/top_clock.tcl flow/scripts/extract_spef.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(SDC_TCL) $(KIT_TIMING) $(KIT_EXTRACTION),$(DONT_USE) $(TOP_LAYERS) $(TAP_CELL))
 
 $(TOP_DIR)/patch.odb: $(TOP_STAMPS)/patch.sha
 	$(call top_run,patch,$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/scripts/top_patch.tcl)
@@ -234,7 +235,7 @@ top-patch: $(TOP_DIR)/patch.odb
 
 # the flavor-swap ECO again, on the patched wiring and its parasitics
 $(TOP_STAMPS)/patch_eco.sha: $(TOP_DIR)/patch.odb $(TOP_DIR)/patch.spef $(TOP_TILE_LIBS) FORCE
-	$(call top_signature,patch_eco,$(filter-out FORCE,$^) flow/scripts/top_eco.tcl flow/scripts/top_flavor.tcl flow/scripts/top_clock.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(KIT_TIMING) $(TYPICAL_LIBS),$(DONT_USE) $(TOP_LAYERS) $(TAP_CELL) 5.0)
+	$(call top_signature,patch_eco,$(filter-out FORCE,$^) flow/scripts/top_eco.tcl flow/scripts/top_flavor.tcl flow/scripts/top_clock.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(SDC_TCL) $(KIT_TIMING) $(TYPICAL_LIBS),$(DONT_USE) $(TOP_LAYERS) $(TAP_CELL) 5.0)
 
 $(TOP_DIR)/patch_eco.odb: $(TOP_STAMPS)/patch_eco.sha
 	$(call top_run,patch_eco,$(TOP_STAGE_ENV) TYPICAL_LIBS='$(TYPICAL_LIBS) $(CURDIR)/$(TOP_VIEWS)/cgra_tile_tt.lib' \
@@ -244,7 +245,7 @@ top-patch-eco: $(TOP_DIR)/patch_eco.odb
 
 # final database, netlist, DEF and parasitics
 $(TOP_STAMPS)/final.sha: $(TOP_DIR)/patch_eco.odb $(TOP_TILE_LIBS) FORCE
-	$(call top_signature,final,$(filter-out FORCE,$^) flow/scripts/top_final.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(KIT_TIMING) $(KIT_EXTRACTION),$(DONT_USE))
+	$(call top_signature,final,$(filter-out FORCE,$^) flow/scripts/top_final.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(SDC_TCL) $(KIT_TIMING) $(KIT_EXTRACTION),$(DONT_USE))
 
 $(TOP_DIR)/final.odb: $(TOP_STAMPS)/final.sha
 	$(call top_run,final,$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/scripts/top_final.tcl)
