@@ -260,6 +260,15 @@ $(TOP_DIR)/final.gds: $(TOP_STAMPS)/gds.sha
 	  -rd def_file=$(TOP_DIR)/final.def -rd 'cell_gds=$(TOP_CELL_GDS)' -rd block_gds=$(TILE_GDS) \
 	  -rd block=cgra_tile -rd design=cgra_top -rd out_file=$@ -r scripts/top_gds.py)
 
+# timing at the sample inputs on the route stage's global-route estimate and
+# on its extraction, and the second less the first (run top-sample-window)
+.PHONY: top-sample-window
+top-sample-window: $(TOP_DIR)/route.odb
+	$(call top_run,sample_window_groute,$(TOP_STAGE_ENV) MODE=groute OUT=$(TOP_DIR)/reports/sample_window_groute.csv $(TOP_OPENROAD) scripts/sample_window.tcl)
+	$(call top_run,sample_window_route,$(TOP_STAGE_ENV) MODE=route SPEF=route.spef OUT=$(TOP_DIR)/reports/sample_window_route.csv $(TOP_OPENROAD) scripts/sample_window.tcl)
+	python3 scripts/sample_window.py $(TOP_DIR)/reports/sample_window_groute.csv $(TOP_DIR)/reports/sample_window_route.csv > $(TOP_DIR)/reports/sample_window.txt
+	cat $(TOP_DIR)/reports/sample_window.txt
+
 # the synthesized netlist under the name that sign-off reads
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.v
 	cp $< $@
