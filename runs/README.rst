@@ -321,3 +321,14 @@ route. The commit is the one whose RTL and scripts made the run.
      - 0 router violations after the patch's second attempt
      - as clean build 3
      - `clean build 3 <clean_build_3.rst>`_ (Repeat)
+   * - top-repeat-3
+     - fdd264c
+     - top from synthesis at 12 threads, clean build 3's tile views
+     - GDS; byte-equal to clean build 3 through final.odb
+     - as clean build 3
+     - as clean build 3
+     - as clean build 3
+     - 0
+     - 0 router violations after the patch's second attempt
+     - as clean build 3
+     - `top repeat 3 <top_repeat_3.rst>`_

@@ -301,7 +301,14 @@ optimistic; "written" is the model as write_timing_model leaves it, "late"
 the late model read alone, "early" the late and early models together).
 Its flat view reports 896 drivers without parasitics at each corner, as in
 clean build 2; sign-off's parasitics check found none among the 22,170
-nets that have a load, and these drivers were not listed one by one::
+nets that have a load. Listed later (report_parasitic_annotation
+-report_unannotated on final.odb with final.spef), they are the tiles'
+outputs at the array's edge that drive nothing: 28 buses of 32 bits, the
+south outputs and pass outputs of row 0, the north ones of row 3, the west
+ones of column 0 and the east pass outputs of column 3, 128 bits for each
+of the seven port names, as many, name by name, as the one-pin nets that
+the route stage's log warns of (RSZ-0104). A net without a load has no wire
+to extract::
 
    corner group          arc                       flat  written  margin     late  margin    early  margin
    -------------------------------------------------------------------------------------------------------
