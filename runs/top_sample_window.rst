@@ -127,8 +127,61 @@ second repair put two RVT buffers on its path (36 ps each at SS), as the
 first repair had overshot data_in[29] and data_in[30] in clean build 3
 (setup -0.2 and -4.1 ps on the estimate).
 
-Adding clean build 3's per-register shift from estimate to extraction to
-the trial's estimate predicts 27 registers under 4 ps of hold after
-extraction (clean build 3: 74), of which about five would need more delay
-than their LVT buffers can give in the ECO within their setup. That is a
-prediction from another routing, not a measurement.
+The trial went on through detailed route, fill and extraction (its route
+stage at 3 threads), and the ECO stage of 88b678a then ran on it; the
+patch stage of 88b678a was started on the ECO's database only to count its
+endpoints, and stopped then.
+
+.. list-table:: sample capture registers after extraction (route.odb), ps
+   :header-rows: 1
+
+   * - quantity
+     - clean build 3
+     - trial
+   * - hold at FF, min / mean / max
+     - -9.3 / +4.6 / +16.6
+     - -10.1 / +8.5 / +23.3
+   * - setup at SS, min / mean / max
+     - -3.6 / +22.6 / +46.5
+     - -11.6 / +22.6 / +46.9
+   * - extracted less estimate, hold at FF, mean (min)
+     - -7.1 (-14.2)
+     - -7.6 (-13.7)
+   * - hold under 4 ps / under 0 ps
+     - 74 / 25
+     - 31 / 12
+
+.. list-table:: whole top
+   :header-rows: 1
+
+   * - quantity
+     - clean build 3
+     - trial
+   * - detailed route, violations left
+     - 0 (51 passes)
+     - 1
+   * - route report, hold at FF (endpoints under 0)
+     - -12.7 ps (70)
+     - -14.7 ps (35)
+   * - ECO, after: setup at SS / hold at FF
+     - +12.1 / -6.4 ps
+     - +6.9 / -7.2 ps
+   * - ECO hold swaps
+     - 115
+     - 120
+   * - the patch's own view: setup at SS / hold at FF
+     - +2.0 / -5.9 ps
+     - +8.7 / -6.4 ps
+   * - endpoints under the patch's 4 ps of hold at FF
+     - 35
+     - 7
+
+The shift from estimate to extraction came out the same as in clean build
+3 (7.6 ps against 7.1 on average), so it is a property of the estimate, not
+of one routing. The trial halved the sample inputs under 0 ps after
+extraction and left the patch 7 endpoints instead of 35, at the same mean
+setup. It does not yet meet the aim: the patch still has work, the ECO's
+third hold round found 33 cells on paths under 4 ps and could swap none,
+the detailed route stopped with one violation left, and data_in[31] kept
+-11.6 ps of setup after extraction. The change stays out of the flow until
+a build shows it through sign-off.
