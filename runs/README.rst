@@ -332,3 +332,15 @@ route. The commit is the one whose RTL and scripts made the run.
      - 0 router violations after the patch's second attempt
      - as clean build 3
      - `top repeat 3 <top_repeat_3.rst>`_
+   * - top-sample-delay
+     - f4d5c28 with the route stage's second hold repair
+     - top route stage from clean build 3's cts.odb, 7 threads, trials T1
+       (14 ps) and T2 (18 ps)
+     - route, ECO, the patch's list of endpoints
+     - T2: -4.6 extracted, +4.4 after the ECO
+     - T2: -12.2 extracted
+     - T2: -5.8 extracted, +0.3 after the ECO
+     - 0
+     - 0 router violations (both trials)
+     - clean build 3's and 49 buffers (T2)
+     - `top sample delay <top_sample_delay.rst>`_

@@ -68,6 +68,7 @@ set_clock_uncertainty -hold 18 $entry_clocks
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
+source [file dirname [info script]]/top_sample_delay.tcl
 unset_clock_uncertainty -hold $entry_clocks
 puts "[join_strips_by_place] repair buffers join the strips they stand in"
 global_route -start_incremental

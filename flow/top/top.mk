@@ -204,7 +204,7 @@ top-cts: $(TOP_DIR)/cts.odb
 
 # global and detailed routing and fill, with groute.odb on the way
 $(TOP_STAMPS)/route.sha: $(TOP_DIR)/cts.odb $(TOP_TILE_LIBS) FORCE
-	$(call top_signature,route,$(filter-out FORCE,$^) flow/scripts/top_route.tcl flow/scripts/top_clock.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(SDC_TCL) $(KIT_TIMING) $(KIT_EXTRACTION),$(DONT_USE) $(TOP_LAYERS) $(TAP_CELL))
+	$(call top_signature,route,$(filter-out FORCE,$^) flow/scripts/top_route.tcl flow/scripts/top_sample_delay.tcl flow/scripts/top_flavor.tcl flow/scripts/top_clock.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(SDC_TCL) $(KIT_TIMING) $(KIT_EXTRACTION),$(DONT_USE) $(TOP_LAYERS) $(TAP_CELL))
 
 $(TOP_DIR)/route.odb: $(TOP_STAMPS)/route.sha
 	$(call top_run,route,$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/scripts/top_route.tcl)

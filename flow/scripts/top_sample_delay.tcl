@@ -1,0 +1,93 @@
+# Hold delay at the sample inputs and the result edge's scan inputs, on the
+# global-route estimate; sourced by the route stage after its hold repair.
+#
+# Extraction reads hold at these endpoints worse than the route stage's
+# estimate: in clean build 3 by 7.1 ps on average and up to 14.2 ps at the
+# 129 sample capture registers (run top-sample-window), because the port
+# reference's clock and the capture clocks arrive earlier at FF and the
+# input wires are faster, while setup reads 9.9 ps better. The same shift
+# took three scan inputs of the result edge's data registers, with no buffer
+# on their path, under the hold patch's target. So these registers' capture
+# clocks carry 10 ps more hold uncertainty for a second hold repair, which
+# aims at 18 ps on the estimate. That repair may use LVT buffers only: an
+# RVT buffer takes some 2.7 times its FF delay at SS, an LVT one about 2.0,
+# so LVT buffers give more hold at FF for the setup that they take at SS,
+# and the ECO stage can still slow each of them by a swap to RVT. The sample
+# inputs' buffers of the first repair go to LVT first, for the same reason.
+# Times are in ps, the unit of the libraries.
+source [file dirname [info script]]/top_flavor.tcl
+
+set delay_margin 8
+set delay_uncertainty 10
+set delay_buffer BUFx2_ASAP7_75t_L
+set delay_report [open $::env(TOP_DIR)/reports/sample_delay.rpt w]
+proc delay_note {text} {
+  puts $::delay_report $text
+  puts $text
+}
+
+# the buffers between the sample ports and their capture registers
+proc sample_input_buffers {} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_register $inst] || ![regexp {^u_sample_edge/(data_in|valid_in)} [$inst getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm D]
+    while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set driver ""
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "" || ![is_buffer $driver]} {
+        break
+      }
+      lappend buffers $driver
+      set iterm [$driver findITerm A]
+    }
+  }
+  return [lsort -unique $buffers]
+}
+
+proc delay_summary {label} {
+  delay_note [format "%-8s setup WNS %6.1f ps (SS)  hold WNS %6.1f ps (FF) %6.1f ps (SS)" \
+    $label [worst max slow] [worst min fast] [worst min slow]]
+}
+
+delay_summary before
+set to_lvt 0
+foreach inst [sample_input_buffers] {
+  set cell [twin_cell $inst L]
+  if {[lindex [flavor_of [[$inst getMaster] getName]] 1] eq "R" && $cell ne ""} {
+    replace $inst $cell
+    incr to_lvt
+  }
+}
+delay_note "$to_lvt RVT buffers of the sample input paths to LVT"
+delay_summary lvt
+
+set capture_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[is_register $inst]
+      && [regexp {^u_sample_edge/(data_in|valid_in)|^u_result_edge/result_data} [$inst getName]]} {
+    lappend capture_clocks [timer_name $inst]/CLK
+  }
+}
+set capture_clocks [get_pins $capture_clocks]
+delay_note "[llength $capture_clocks] capture clock pins with $delay_uncertainty ps more hold uncertainty"
+set_clock_uncertainty -hold $delay_uncertainty $capture_clocks
+set other_buffers {}
+foreach cell [get_lib_cells */BUF*] {
+  if {[get_name $cell] ne $delay_buffer} {
+    lappend other_buffers $cell
+  }
+}
+set_dont_use $other_buffers
+repair_timing -hold -hold_margin $delay_margin -setup_margin 4
+unset_dont_use $other_buffers
+set_dont_use $::env(DONT_USE)
+unset_clock_uncertainty -hold $capture_clocks
+delay_summary repaired
+close $delay_report

@@ -1,0 +1,148 @@
+Top sample delay
+================
+
+Run top-sample-window measured that extraction reads hold at the 129 sample
+capture registers 7.1 ps worse than the route stage's global-route estimate
+on average (up to 14.2 ps), with setup 9.9 ps better, and that the route
+stage's hold repair had left RVT buffers on these paths, which the ECO
+stage's flavor swaps can only speed up. This run puts a second, targeted
+hold repair into the route stage, after its own (flow/scripts/
+top_sample_delay.tcl, sourced by flow/scripts/top_route.tcl):
+
+* the buffers between the sample ports and their capture registers go from
+  RVT to LVT (486 buffers);
+* the capture clock pins of the sample registers and of the result edge's
+  data registers (257 pins) carry more hold uncertainty, and
+  ``repair_timing -hold -hold_margin 8 -setup_margin 4`` runs again with
+  BUFx2_ASAP7_75t_L as the only buffer it may use; the uncertainty is taken
+  off again after it.
+
+The result edge's data registers are in the list because three of their
+scan inputs, with no buffer on their paths, came to the hold patch in the
+earlier trial of run top-sample-window after the same shift.
+
+Each trial ran the route stage from clean build 3's cts.odb and tile views
+(commit 79ed584) with the scripts of commit f4d5c28 and these lines, at 7
+threads, two trials side by side; then the ECO stage, unchanged; then the
+patch stage, unchanged, which writes its list of endpoints under its 4 ps
+of hold at FF before any edit. Trial T1 gave the registers 6 ps more hold
+uncertainty (a target of 14 ps on the estimate), trial T2 10 ps (18 ps).
+The trial scripts took the uncertainty from the environment; the flow's
+script holds T2's value and is otherwise the script that T2 ran. Clean
+build 3's figures are its own reports, and its estimate is read the same
+way (``make top-sample-window``'s scripts, on groute.odb with the route
+stage's estimate and on route.odb with route.spef).
+
+.. list-table:: sample capture registers, 129, ps (min / mean / max)
+   :header-rows: 1
+
+   * - quantity
+     - clean build 3
+     - T1 (14 ps)
+     - T2 (18 ps)
+   * - estimate: hold at FF
+     - +1.4 / +11.7 / +21.3
+     - +9.0 / +15.8 / +22.7
+     - +9.0 / +18.2 / +27.1
+   * - estimate: setup at SS
+     - -4.1 / +12.7 / +32.2
+     - -12.4 / +16.5 / +38.3
+     - -16.5 / +11.3 / +38.2
+   * - extracted: hold at FF
+     - -9.3 / +4.6 / +16.6
+     - -0.8 / +8.6 / +18.6
+     - -1.8 / +10.7 / +19.9
+   * - extracted: setup at SS
+     - -3.6 / +22.6 / +46.5
+     - -10.2 / +26.4 / +48.5
+     - -10.5 / +21.1 / +46.5
+   * - extracted less estimate, hold at FF, mean (min)
+     - -7.1 (-14.2)
+     - -7.2 (-13.9)
+     - -7.5 (-13.6)
+   * - extracted: hold under 4 ps / under 0 ps
+     - 74 / 25
+     - 34 / 3
+     - 15 / 1
+   * - extracted: setup under 0 ps
+     - 3
+     - 6
+     - 7
+   * - LVT / RVT buffers on a hold path, mean
+     - 1.0 / 3.8
+     - 6.0 / 0.0
+     - 6.2 / 0.0
+
+.. list-table:: whole top
+   :header-rows: 1
+
+   * - quantity
+     - clean build 3
+     - T1 (14 ps)
+     - T2 (18 ps)
+   * - buffers of the targeted repair
+     - none
+     - 45
+     - 49
+   * - route stage, extracted: setup at SS (endpoints under 0)
+     - +2.4 ps (0)
+     - -4.9 ps (2)
+     - -4.6 ps (3)
+   * - route stage, extracted: hold at FF (endpoints under 0), TNS
+     - -12.7 ps (70), -240.9 ps
+     - -4.4 ps (34), -52.2 ps
+     - -5.8 ps (16), -33.4 ps
+   * - detailed route, violations at pass 0 / left
+     - 8,656 / 0
+     - 8,879 / 0
+     - 8,584 / 0
+   * - ECO, after: setup at SS / hold at FF
+     - +12.1 / -6.4 ps
+     - +4.5 / +0.4 ps
+     - +4.4 / +0.3 ps
+   * - ECO swaps: setup / hold
+     - 10 / 115
+     - 37 / 109
+     - 45 / 88
+   * - the patch's own view: setup at SS / hold at FF
+     - +2.0 / -5.9 ps
+     - +1.3 / +0.4 ps
+     - +2.2 / +0.3 ps
+   * - endpoints under the patch's 4 ps of hold at FF
+     - 35
+     - 19
+     - 7
+   * - nets that the patch routes again
+     - 940
+     - 628
+     - 226
+   * - route stage time, 7 threads beside the other trial
+     - 5,657 s at 12 threads
+     - 8,327 s
+     - 8,294 s
+
+With T2, no endpoint of the ECO's database misses hold at FF in the patch's
+own view (worst +0.3 ps), where clean build 3 had -5.9 ps: the extracted
+top meets hold before the patch. The patch still has work, since 7
+endpoints stand under its 4 ps target: the scan inputs of result_data[57]
+and [66] (+0.9 and +0.3 ps), data_in[111], [112] and [115] (+3.0 to +3.7
+ps, with 31 to 34 ps of setup), the sample valid input (+3.8 ps) and one
+sample entry's scan input (+3.9 ps). The price is setup at the sample
+inputs: the repair on the estimate overshot some of them (data_in[106]: 27
+ps of hold and -16.5 ps of setup on the estimate), and after the ECO, whose
+setup round swapped 45 cells, the top's worst setup in the ECO stage's view
+is +4.4 ps at data_in[26] (clean build 3: +12.1 ps at data_in[24]). The
+repair does not hold setup at its -setup_margin on the estimate, since its
+buffers move in legalization and their wires are estimated again
+afterwards.
+
+The two result-edge scan inputs read about 10.5 ps of hold on the estimate
+and 0.3 ps extracted; their paths have no buffer (a QN to SI hop between
+two flops of one leaf group), so the shift lies in the two leaves' clock
+arrivals. The added uncertainty did not raise them on the estimate, and
+why is not settled by this run.
+
+T2's setting is taken into the flow (commit of this record). What it has
+not shown yet: a patch that finds nothing to do, the patch's detailed route
+on T2 (running when this was written), and the sign-off figures of a build
+that carries it.
