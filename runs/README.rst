@@ -335,7 +335,7 @@ route. The commit is the one whose RTL and scripts made the run.
    * - top-sample-delay
      - f4d5c28 with the route stage's second hold repair
      - top route stage from clean build 3's cts.odb, 7 threads, trials T1
-       (14 ps) and T2 (18 ps)
+       and T2 (6 and 10 ps of hold uncertainty at the registers' clock pins)
      - route, ECO, the patch's list of endpoints
      - T2: -4.6 extracted, +4.4 after the ECO
      - T2: -12.2 extracted

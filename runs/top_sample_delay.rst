@@ -12,10 +12,10 @@ top_sample_delay.tcl, sourced by flow/scripts/top_route.tcl):
 * the buffers between the sample ports and their capture registers go from
   RVT to LVT (486 buffers);
 * the capture clock pins of the sample registers and of the result edge's
-  data registers (257 pins) carry more hold uncertainty, and
+  data registers (257 pins) get a hold uncertainty of their own, and
   ``repair_timing -hold -hold_margin 8 -setup_margin 4`` runs again with
-  BUFx2_ASAP7_75t_L as the only buffer it may use; the uncertainty is taken
-  off again after it.
+  BUFx2_ASAP7_75t_L as the only buffer it may use; the pins' uncertainty is
+  taken off again after it.
 
 The result edge's data registers are in the list because three of their
 scan inputs, with no buffer on their paths, came to the hold patch in the
@@ -25,10 +25,17 @@ Each trial ran the route stage from clean build 3's cts.odb and tile views
 (commit 79ed584) with the scripts of commit f4d5c28 and these lines, at 7
 threads, two trials side by side; then the ECO stage, unchanged; then the
 patch stage, unchanged, which writes its list of endpoints under its 4 ps
-of hold at FF before any edit. Trial T1 gave the registers 6 ps more hold
-uncertainty (a target of 14 ps on the estimate), trial T2 10 ps (18 ps).
-The trial scripts took the uncertainty from the environment; the flow's
-script holds T2's value and is otherwise the script that T2 ran. Clean
+of hold at FF before any edit. Trial T1 set the pins' hold uncertainty to 6
+ps, trial T2 to 10 ps. They were meant as 6 and 10 ps more than the clocks'
+8 ps, but a pin's uncertainty takes the place of its clock's: on T2's
+global-route database, 10 ps on the clock pin of result_data[66] lowered
+the hold slack of its SI and D inputs by 2.0 ps (10.7 to 8.7 ps), and so it
+did at data_in[111] (11.9 to 9.9 ps). The second repair therefore aimed at
+6 ps of hold on the estimate in T1 and at 10 ps in T2, against 8 ps for the
+other endpoints, and what the trials gained came from the LVT buffers more
+than from the uncertainty. The trial scripts took the value from the
+environment; the flow's script holds T2's value and is otherwise the script
+that T2 ran. Clean
 build 3's figures are its own reports, and its estimate is read the same
 way (``make top-sample-window``'s scripts, on groute.odb with the route
 stage's estimate and on route.odb with route.spef).
@@ -38,8 +45,8 @@ stage's estimate and on route.odb with route.spef).
 
    * - quantity
      - clean build 3
-     - T1 (14 ps)
-     - T2 (18 ps)
+     - T1 (6 ps)
+     - T2 (10 ps)
    * - estimate: hold at FF
      - +1.4 / +11.7 / +21.3
      - +9.0 / +15.8 / +22.7
@@ -78,8 +85,8 @@ stage's estimate and on route.odb with route.spef).
 
    * - quantity
      - clean build 3
-     - T1 (14 ps)
-     - T2 (18 ps)
+     - T1 (6 ps)
+     - T2 (10 ps)
    * - buffers of the targeted repair
      - none
      - 45
@@ -138,11 +145,18 @@ afterwards.
 
 The two result-edge scan inputs read about 10.5 ps of hold on the estimate
 and 0.3 ps extracted; their paths have no buffer (a QN to SI hop between
-two flops of one leaf group), so the shift lies in the two leaves' clock
-arrivals. The added uncertainty did not raise them on the estimate, and
-why is not settled by this run.
+two flops on two clock leaves), so the shift lies in the two leaves' clock
+arrivals. At 10.5 ps they stood above T2's aim of 10 ps, so the repair left
+them alone.
 
-T2's setting is taken into the flow (commit of this record). What it has
-not shown yet: a patch that finds nothing to do, the patch's detailed route
-on T2 (running when this was written), and the sign-off figures of a build
-that carries it.
+T2's setting is taken into the flow (commit f4119bc). What it has not
+shown yet: a patch that finds nothing to do, and the sign-off figures of a
+build that carries it.
+
+Two further trials were started from the same database. T3 repeated T2's
+repair once more after the legalized routes were estimated again; its
+second pass found one endpoint to mend (at T2's aim of 10 ps), and it was
+stopped in detailed route once the uncertainty's effect was understood. T4
+sets the pins' hold uncertainty to 18 ps, 10 ps above the clocks', with
+the flow's script otherwise unchanged; it had not finished when this was
+written.

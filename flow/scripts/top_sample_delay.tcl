@@ -7,13 +7,15 @@
 # reference's clock and the capture clocks arrive earlier at FF and the
 # input wires are faster, while setup reads 9.9 ps better. The same shift
 # took three scan inputs of the result edge's data registers, with no buffer
-# on their path, under the hold patch's target. So these registers' capture
-# clocks carry 10 ps more hold uncertainty for a second hold repair, which
-# aims at 18 ps on the estimate. That repair may use LVT buffers only: an
-# RVT buffer takes some 2.7 times its FF delay at SS, an LVT one about 2.0,
-# so LVT buffers give more hold at FF for the setup that they take at SS,
-# and the ECO stage can still slow each of them by a swap to RVT. The sample
-# inputs' buffers of the first repair go to LVT first, for the same reason.
+# on their path, under the hold patch's target. So the sample inputs'
+# buffers of the first repair go from RVT to LVT, and a second hold repair
+# runs with LVT buffers only, while these registers' clock pins carry 10 ps
+# of hold uncertainty. A pin's uncertainty takes the place of the clocks' 8
+# ps rather than adding to it, so at the margin of 8 ps the repair aims at
+# 10 ps of hold on the estimate at these registers. An RVT buffer takes some
+# 2.7 times its FF delay at SS, an LVT one about 2.0, so LVT buffers give
+# more hold at FF for the setup that they take at SS, and the ECO stage can
+# still slow each of them by a swap to RVT.
 # Times are in ps, the unit of the libraries.
 source [file dirname [info script]]/top_flavor.tcl
 
@@ -76,7 +78,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set capture_clocks [get_pins $capture_clocks]
-delay_note "[llength $capture_clocks] capture clock pins with $delay_uncertainty ps more hold uncertainty"
+delay_note "[llength $capture_clocks] capture clock pins with $delay_uncertainty ps of hold uncertainty"
 set_clock_uncertainty -hold $delay_uncertainty $capture_clocks
 set other_buffers {}
 foreach cell [get_lib_cells */BUF*] {
