@@ -149,6 +149,39 @@ two flops on two clock leaves), so the shift lies in the two leaves' clock
 arrivals. At 10.5 ps they stood above T2's aim of 10 ps, so the repair left
 them alone.
 
+T2 then went on through the patch, the patch's ECO and the final stage
+(7 threads). The patch put 7 LVT buffers in, swapped 3 buffers to LVT,
+routed 226 nets again, and its detailed route ended clean at the first
+attempt, in five passes (814, 292, 257, 1 and 0 violations), where clean
+build 3's first attempt stopped on DRT-1231 and needed a second. The stage
+still took 4,030 s at 7 threads (clean build 3: 4,412 s at 12), since each
+pass of the router covers the whole top.
+
+.. list-table:: T2 from the patch to the final stage, flow reports
+   :header-rows: 1
+
+   * - quantity
+     - clean build 3
+     - T2
+   * - the patch's ECO, before: setup at SS / hold at FF
+     - -12.7 / +3.3 ps
+     - -2.2 / +4.3 ps
+   * - the patch's ECO: setup / hold swaps
+     - 123 / 24
+     - 43 / 0
+   * - final stage: setup at SS / hold at FF / hold at SS
+     - +6.1 / +3.2 / +8.9 ps
+     - +5.6 / +4.3 / +12.7 ps
+
+The sign-off command's slack check alone (``signoff run --only slack``, so
+no sign-off, version 1.6d) read T2's final database with clean build 3's
+tile views: setup +5.3 ps at SS (sample_data[7] to data_in[7]) and hold
++5.5 ps at FF (scan_in[8] to a scan input of the register port), +12.7 ps
+at SS, in both modes; at TT setup +87.8 ps and hold +11.9 ps. Clean build 3
+signed off at setup +8.2 ps and hold +3.0 ps (at a register path inside the
+sample edge). The sample edge's own hold paths no longer set the hold
+margin, and the setup margin at the sample inputs is 2.9 ps smaller.
+
 T2's setting is taken into the flow (commit f4119bc). What it has not
 shown yet: a patch that finds nothing to do, and the sign-off figures of a
 build that carries it.
