@@ -269,6 +269,17 @@ top-sample-window: $(TOP_DIR)/route.odb
 	python3 scripts/sample_window.py $(TOP_DIR)/reports/sample_window_groute.csv $(TOP_DIR)/reports/sample_window_route.csv > $(TOP_DIR)/reports/sample_window.txt
 	cat $(TOP_DIR)/reports/sample_window.txt
 
+# after the final stage: the worst setup paths of the top at SS in classes by
+# start and end unit, split into clock, port budget, wire, buffering and
+# logic, on the top's own view (the tiles by their timing view) and flat
+# with the tiles; CLASS_TOP_SPEF names other parasitics for the top than the
+# flow's final.spef (build/checks/setup_classes_top.txt and _flat.txt)
+CLASS_TOP_SPEF ?=
+.PHONY: top-setup-classes
+top-setup-classes:
+	python3 scripts/setup_classes.py --view top $(if $(CLASS_TOP_SPEF),--top-spef $(CLASS_TOP_SPEF))
+	python3 scripts/setup_classes.py --view flat
+
 # the synthesized netlist under the name that sign-off reads
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/synth.v
 	cp $< $@
