@@ -344,3 +344,16 @@ route. The commit is the one whose RTL and scripts made the run.
      - 0 router violations (both trials)
      - clean build 3's and 49 buffers (T2)
      - `top sample delay <top_sample_delay.rst>`_
+   * - clean-build-4
+     - b8e5fcc
+     - both levels, ``make signoff SIGNOFF_ARGS=--record`` from a fresh
+       checkout, with the route stage's second hold repair
+     - GDS of both levels; sign-off with ``--record`` at both levels, and
+       again with the lock compared; own checks
+     - tile +12.0, top +5.3 (sign-off); flat +10.0
+     - 0
+     - tile +5.5, top +5.5 (sign-off); flat +5.5
+     - 0
+     - 0 router violations; 0 judged drc markers at both levels
+     - tile 22,712, top 18,876 placed
+     - `clean build 4 <clean_build_4.rst>`_

@@ -191,5 +191,15 @@ repair once more after the legalized routes were estimated again; its
 second pass found one endpoint to mend (at T2's aim of 10 ps), and it was
 stopped in detailed route once the uncertainty's effect was understood. T4
 sets the pins' hold uncertainty to 18 ps, 10 ps above the clocks', with
-the flow's script otherwise unchanged; it had not finished when this was
-written.
+the flow's script otherwise unchanged: its second repair put in 419
+buffers and left setup at -19.4 ps on the estimate, and its detailed route
+had 8,854 violations after pass 0 when the run was stopped in the next
+pass by the end of the machine's session. It was not run again; its setup
+on the estimate was already worse than T2's by 15 ps.
+
+Clean build 4 (commit b8e5fcc) ran the flow's route stage at 12 threads
+from a cts.odb byte-equal to clean build 3's. Its groute.odb and its
+global-route estimates (groute_estimate_slow.spef and _fast.spef) came out
+byte-equal to T2's, which ran at 7 threads, so the second repair gives the
+same database in two runs; the detailed route depends on the thread count
+(run record clean build 4).
