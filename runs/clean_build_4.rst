@@ -249,10 +249,12 @@ both levels (as the own check flat_timing reads them), and the same two
 ways on clean build 3's folder, the top's view with the SS extraction of
 its release run. The script fails on a log without its end or result
 line, on a path without slack or setup time, and on any line of a path
-that it cannot read; it was seen to fail on four altered logs. In the sta session of the
-script the input delays' reference register, which the specification's
-SDC helper picks at the clock's mean arrival, is another register than
-in the sign-off run and arrives 3.1 ps earlier, so the top's view reads
+that it cannot read; it was seen to fail on four altered logs. In the
+script's sta session the input delays' reference register, which the
+constraints' ``at_mean_arrival`` picks at the clock's mean arrival, is
+another register than in the sign-off run and arrives 3.1 ps earlier
+(why was not looked into),
+so the top's view reads
 every input path 3.1 ps better than sign-off (+8.4 against +5.3 ps);
 the classes and the split are not affected. Means per class, ps::
 
