@@ -23,6 +23,10 @@ source [file dirname [info script]]/top_flavor.tcl
 #    to SL) while the hold slack through them keeps a guard.
 # 5. Hold: the data cells of each failing hold path go one flavor slower
 #    (SL to L, L to R) while the setup slack through them keeps a guard.
+# 6. Hold at the capture clock leaves: one flavor faster.
+# 7. Hold at the launch clock leaves: one flavor slower; then phase 5 again.
+# After phases 1 and 7 the constraints are read again, so that the port
+# budgets refer to the register that a new session would pick.
 # Each swap after the first phase is kept only if the slack it guards holds.
 # Times are in ps, the unit of the libraries.
 
@@ -175,6 +179,27 @@ foreach tap $::taps {
 sta::find_requireds
 set arrival [measure]
 summary taps
+
+# The port budgets refer to the register at the clock's mean arrival, which
+# the constraints pick when they are read (at_mean_arrival). The swaps on
+# the clock move that register's arrival and the mean apart, and a new
+# session, as the hold patch's and sign-off's are, picks another register:
+# on clean build 4's ECO database the sample inputs read hold at FF up to
+# 2 ps lower in the patch's session than in this one. So the constraints
+# are read again after each phase that swaps clock cells, and the
+# parasitics after them, as at the start of the stage.
+proc refresh_port_reference {label} {
+  array unset ::clock_arrival::chosen
+  read_top_constraints
+  read_spef $::env(TOP_DIR)/$::source.spef
+  set chosen {}
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    lappend chosen [lindex [split $key ,] 1]
+  }
+  note "constraints read again $label; references: [join $chosen {, }]"
+  summary reference
+}
+refresh_port_reference "after the clock taps"
 
 # 2. clock slew at TT: the driver of each clock pin over the limit, less a
 # margin, goes one flavor faster
@@ -343,46 +368,53 @@ summary setup
 # Registers are left out: a slower flop needs a longer hold time at its own
 # D (SDFHx1 4.4 ps in LVT, 6.0 ps in RVT at FF), which the swap's guard,
 # read at the flop's output, does not see.
-for {set round 1} {$round <= 8} {incr round} {
-  set cells [dict create]
-  foreach scene {fast slow} {
-    dict for {name inst} [data_cells min $scene $hold_target] {
-      if {![is_register $inst]} {
-        dict set cells $name $inst
+# The rounds run again after phase 6, since a clock leaf that goes faster
+# there can take the hold of other paths under the target: the input
+# delays' reference register hangs on a clock leaf too.
+proc hold_rounds {label} {
+  for {set round 1} {$round <= 8} {incr round} {
+    set cells [dict create]
+    foreach scene {fast slow} {
+      dict for {name inst} [data_cells min $scene $::hold_target] {
+        if {![is_register $inst]} {
+          dict set cells $name $inst
+        }
       }
     }
-  }
-  if {[dict size $cells] == 0} {
-    break
-  }
-  set changed 0
-  dict for {name inst} $cells {
-    set flavor [lindex [flavor_of [[$inst getMaster] getName]] 1]
-    if {![dict exists $slower $flavor]} {
-      continue
+    if {[dict size $cells] == 0} {
+      break
     }
-    set cell [twin_cell $inst [dict get $slower $flavor]]
-    if {$cell eq "" || [cell_slack $inst slack_max] < $setup_guard} {
-      continue
+    set changed 0
+    dict for {name inst} $cells {
+      set flavor [lindex [flavor_of [[$inst getMaster] getName]] 1]
+      if {![dict exists $::slower $flavor]} {
+        continue
+      }
+      set cell [twin_cell $inst [dict get $::slower $flavor]]
+      if {$cell eq "" || [cell_slack $inst slack_max] < $::setup_guard} {
+        continue
+      }
+      set original [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+      replace $inst $cell
+      if {[cell_slack $inst slack_max] < $::setup_target} {
+        replace $inst $original
+        continue
+      }
+      puts $::report [format "  %-7s %-52s %-26s -> %s" hold [$inst getName] [get_name $original] [get_name $cell]]
+      dict incr ::swaps hold
+      incr changed
     }
-    set original [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
-    replace $inst $cell
-    if {[cell_slack $inst slack_max] < $setup_target} {
-      replace $inst $original
-      continue
+    note "$label round $round: [dict size $cells] cells on paths under $::hold_target ps, $changed swapped"
+    summary "$label $round"
+    if {$changed == 0} {
+      break
     }
-    puts $::report [format "  %-7s %-52s %-26s -> %s" hold [$inst getName] [get_name $original] [get_name $cell]]
-    dict incr ::swaps hold
-    incr changed
-  }
-  note "hold round $round: [dict size $cells] cells on paths under $hold_target ps, $changed swapped"
-  summary "hold $round"
-  if {$changed == 0} {
-    break
   }
 }
-# 6. hold at the clock leaves: where a hold miss stays once its data cells
-# are at their slowest flavor, the clock leaf of the capturing registers,
+hold_rounds hold
+# 6. hold at the clock leaves: where hold stays under the target once the
+# data cells are at their slowest flavor, or where a path has no data cell
+# (a scan hop from QN to SI), the clock leaf of the capturing registers,
 # and then the buffer that feeds it, go one flavor faster, so that they
 # capture earlier. A swap stays only if the worst hold slack into the leaf's
 # registers improves, their setup slack keeps the target, and the hold
@@ -423,7 +455,7 @@ set tried [dict create]
 for {set round 1} {$round <= 2} {incr round} {
   set leaves {}
   foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max 0] {
+      -endpoint_path_count 1 -slack_max $hold_target] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]]
     if {![is_register $inst]} {
       continue
@@ -459,6 +491,57 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   summary "clock hold $round"
 }
+# 7. hold at the launching clock leaves: a register to register path that
+# stays under the target, where the capture side gave what it could, has
+# the clock leaf of its launching register go one flavor slower, so that
+# it launches later. A swap stays only if the path's hold slack improves,
+# the hold slack into the leaf's registers keeps the target (or does not
+# fall where it was under it), and the setup slack of the paths that they
+# launch keeps its target too. A scan hop from QN to SI has no data cell
+# to slow, and its setup slack is most of the shift period.
+set launch_leaves [dict create]
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $hold_target] {
+  set start [get_property $path startpoint]
+  if {[get_property $start is_port]} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+  if {![is_register $inst]} {
+    continue
+  }
+  set buffer [driver_inst [[$inst findITerm CLK] getNet]]
+  if {[is_buffer $buffer] && ![string match clk_tap_* [$buffer getName]]
+      && ![string match clk_htree* [$buffer getName]]} {
+    dict lappend launch_leaves [$buffer getName] [get_full_name [get_property $path endpoint]]
+  }
+}
+dict for {name endpoints} $launch_leaves {
+  set buffer [$block findInst $name]
+  set flavor [lindex [flavor_of [[$buffer getMaster] getName]] 1]
+  if {![dict exists $slower $flavor] || [set cell [twin_cell $buffer [dict get $slower $flavor]]] eq ""} {
+    continue
+  }
+  set ends [get_pins $endpoints]
+  lassign [register_pins [registers_below $buffer]] inputs outputs
+  set end_before [worst_pin_slack $ends slack_min]
+  set hold_before [worst_pin_slack $inputs slack_min]
+  set original [lindex [get_lib_cells */[[$buffer getMaster] getName]] 0]
+  replace $buffer $cell
+  set end_after [worst_pin_slack $ends slack_min]
+  set hold_after [worst_pin_slack $inputs slack_min]
+  set launch_setup [worst_pin_slack $outputs slack_max]
+  if {$end_after <= $end_before || $hold_after < min($hold_target, $hold_before)
+      || $launch_setup < $setup_target} {
+    replace $buffer $original
+    continue
+  }
+  puts $::report [format "  %-7s %-52s %-26s -> %s" launch [$buffer getName] [get_name $original] [get_name $cell]]
+  dict incr ::swaps launch
+}
+summary "launch leaves"
+refresh_port_reference "after the clock leaves"
+hold_rounds "hold again"
 
 summary after
 

@@ -41,7 +41,8 @@ set block [ord::get_db_block]
 
 # The targets are read in this session, with both corners loaded; against
 # sign-off (one corner a session, run top-route-5) its hold at FF read
-# 2.3 ps worse and its setup at SS 1.8 ps better.
+# 2.3 ps worse and its setup at SS 1.8 ps better. So the endpoints to mend
+# are listed in a session with the FF corner alone, as sign-off reads hold.
 set hold_target 4.0
 set setup_target 6.0
 set buffer_cell BUFx2_ASAP7_75t_L
@@ -99,18 +100,48 @@ proc take_out {inst} {
 
 summary before
 
-# the failing endpoints, worst first
+# the failing endpoints, worst first, from a session with the FF corner
+# alone (top_hold_list.tcl), which reads hold as sign-off does; this
+# session, with both corners loaded, then puts buffers in until each
+# endpoint meets the target here as well
+set hold_list $::env(TOP_DIR)/reports/patch_hold_list.txt
+exec env HOLD_LIST_DB=$::env(TOP_DIR)/eco.odb HOLD_LIST_SPEF=$::env(TOP_DIR)/route.spef \
+  HOLD_LIST_TARGET=$hold_target HOLD_LIST_OUT=$hold_list \
+  openroad -no_splash -no_init -exit [file dirname [info script]]/top_hold_list.tcl \
+  >@ stdout 2>@ stderr
 set endpoints {}
-foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $hold_target] {
-  set pin [get_property $path endpoint]
-  if {[get_property $pin is_port]} {
-    note "[get_full_name $pin]: an output port, left to the port budget"
+set channel [open $hold_list]
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line eq ""} {
     continue
   }
-  lappend endpoints [get_full_name $pin]
+  if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name slack]} {
+    utl::error FLW 411 "$hold_list: unread line: $line"
+  }
+  if {[llength [get_ports -quiet $name]] > 0} {
+    note "$name: an output port, left to the port budget"
+    continue
+  }
+  note [format "%-52s hold %6.1f ps at FF alone, %6.1f ps here" $name $slack [pin_slack $name min]]
+  lappend endpoints $name
 }
+close $channel
 note "[llength $endpoints] endpoints under $hold_target ps of hold at FF"
+
+# Nothing to patch: the ECO's database and the route stage's parasitics,
+# which its flavor swaps leave valid, pass on as they are, with no new
+# routing.
+proc pass_on {} {
+  note "nothing to patch: eco.odb and route.spef pass on unchanged"
+  close $::report
+  file copy -force $::env(TOP_DIR)/route.spef $::env(TOP_DIR)/patch.spef
+  file copy -force $::env(TOP_DIR)/eco.odb $::env(TOP_DIR)/patch.odb
+  report_stage_timing patch "propagated clocks, extracted parasitics, nothing patched"
+  exit
+}
+if {[llength $endpoints] == 0} {
+  pass_on
+}
 
 # remove the fill, and open incremental global routing before any edit
 remove_fillers
@@ -162,6 +193,9 @@ foreach pin $endpoints {
     $pin $before_hold [pin_slack $pin min] $before_setup [pin_slack $pin max] $added $swaps]
 }
 note "[llength $new_insts] buffers added, $swapped buffers swapped to LVT"
+if {[llength $new_insts] == 0 && $swapped == 0} {
+  pass_on
+}
 summary patched
 
 # legalize the new buffers, every other cell locked
