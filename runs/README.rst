@@ -357,3 +357,16 @@ route. The commit is the one whose RTL and scripts made the run.
      - 0 router violations; 0 judged drc markers at both levels
      - tile 22,712, top 18,876 placed
      - `clean build 4 <clean_build_4.rst>`_
+   * - top-eco-reference
+     - 1f518d6 (E7; E2, E4 and E5 with earlier states of its scripts)
+     - top ECO and the patch's list on clean build 4's route.odb (E2, E4,
+       E7), E7 through the final stage; route stage to global route (E5)
+     - final database of E7, sign-off's slack check alone
+     - E7: +4.3 after the ECO (its view), +5.9 (sign-off slack check)
+     - 0
+     - E7: +2.9 after the ECO (its view), +5.3 at FF (sign-off slack
+       check), no endpoint for the patch
+     - clean build 4's
+     - clean build 4's route
+     - clean build 4's, no patch buffers
+     - `top ECO reference <top_eco_reference.rst>`_
