@@ -370,3 +370,17 @@ route. The commit is the one whose RTL and scripts made the run.
      - clean build 4's route
      - clean build 4's, no patch buffers
      - `top ECO reference <top_eco_reference.rst>`_
+   * - clean-build-5
+     - 1f518d6
+     - both levels, ``make signoff SIGNOFF_ARGS=--record`` from a fresh
+       checkout where the lock check applies, with the ECO's reference
+       read again and the patch's FF list
+     - GDS of both levels; sign-off with ``--record`` and the lock at both
+       levels; own checks
+     - tile +12.0, top +5.9 (sign-off); flat +11.0
+     - 0
+     - tile +5.5, top +5.3 (sign-off); flat +5.3
+     - 0
+     - 0 router violations; 0 judged drc markers at both levels
+     - tile 22,712, top 18,869 placed (no patch buffer)
+     - `clean build 5 <clean_build_5.rst>`_
