@@ -140,11 +140,13 @@ reset. It may present a set (``sample_valid`` high for one cycle with
 credit. Every cycle in which ``sample_credit`` is high returns one credit.
 The block returns at most one credit per cycle. There is no ready signal.
 
-After ``rst_n`` is released, the first credit is returned 16 cycles after the
-block's own release, and the 16 credits follow one per cycle. The sender's
-credit counter must be reset by the same ``rst_n``, and must leave reset no
-more than 12 cycles after the block does. A set presented while ``rst_n`` is
-asserted is discarded. A set presented without a credit may be dropped. It
+Counting as edge 1 the first ``clk`` edge that samples ``rst_n`` high, the
+block leaves reset on edge 3 and its first credit is high in the cycle after
+edge 19. The 16 credits follow one per cycle. The sender's credit counter
+must be reset by the same ``rst_n``, and must leave reset no more than 12
+cycles after edge 3. From the first ``clk`` edge after ``rst_n`` falls,
+``sample_valid`` is ignored and ``sample_credit`` and ``result_valid`` are
+low. A set presented without a credit may be dropped. It
 sets SAMPLE_OVERFLOW when the FIFO is full.
 
 The sets are used in the order received. While a kernel runs, each TAKE slot
@@ -160,26 +162,29 @@ A set is transferred in each cycle in which ``result_valid`` and
 ``result_ready`` low, ``result_data`` and ``result_valid`` hold. The block
 never lowers ``result_valid`` before the set is transferred, except by
 ``rst_n``. Result sets leave in the order of their PUSH slots. A reset of
-``rst_n`` empties the result FIFO and lowers ``result_valid`` in the cycle
-after the reset is seen. ``result_ready`` may be held low for any time, and
+``rst_n`` empties the result FIFO, and ``result_valid`` is low from the first
+``clk`` edge after ``rst_n`` falls (see Sample input). ``result_ready`` may be held low for any time, and
 the array then stalls.
 
 Register port
 -------------
 
-A transfer starts in a cycle in which ``reg_req`` is high and no transfer is
-open, and it ends in the cycle in which ``reg_ack`` is high. ``reg_write``,
-``reg_addr`` and ``reg_wdata`` must be held from the start to ``reg_ack``.
-For a read, ``reg_rdata`` is valid in the cycle in which ``reg_ack`` is high.
-``reg_req`` may stay high after ``reg_ack`` to start the next transfer. A
-transfer takes three ``cfg_clk`` cycles from start to ``reg_ack``, and
-back-to-back transfers start every six cycles.
+A transfer starts on a ``cfg_clk`` edge at which ``reg_req`` is high and the
+port is idle, and ``reg_ack`` is raised on the third edge after it. The
+transfer ends in the cycle in which ``reg_ack`` is high. No transfer starts
+on the two edges after the one that raises ``reg_ack``, so transfers with
+``reg_req`` held high start every six cycles. ``reg_req`` needs to be high
+only at the start edge. ``reg_write``, ``reg_addr`` and ``reg_wdata`` must be
+held from the start to ``reg_ack``. For a read, ``reg_rdata`` is valid in
+the cycle in which ``reg_ack`` is high.
 
 Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses. A write to an address that is not listed is
-ignored, and a read of one returns zero. Loads are the writes marked as
+ignored, and a read of one returns zero. Bits that a register does not list
+read as zero and are ignored on write. Writes to ID, SETS_TAKEN and
+SETS_PUSHED are ignored. Loads are the writes marked as
 loads below. They are performed only while the sequencer is in STOPPED. A
 load in any other state is acknowledged without effect and sets LOAD_ERROR.
 
@@ -231,11 +236,12 @@ load in any other state is acknowledged without effect and sets LOAD_ERROR.
 A CONTROL write with more than one bit set carries out only the highest of
 STOP, DRAIN and START, and nothing if that command does not apply. A
 SEQUENCE write for a context at or above ``CONTEXTS`` is ignored without an
-error. A KERNEL_LENGTH write of 0 or above ``CONTEXTS`` is
+error. A KERNEL_LENGTH write whose bits 4:0 are 0 or above ``CONTEXTS`` is
 ignored and sets LOAD_ERROR. STATUS bits 8 and 9 are cleared by writing 1
 to them. Reads of SEQUENCE and TILE addresses return zero and load
-nothing. After reset KERNEL_LENGTH is 1, FILL_COUNT is 0, SEQUENCE words are
-0 and the tile contexts are undefined until loaded.
+nothing. After ``rst_n`` KERNEL_LENGTH is 1, FILL_COUNT is 0, SEQUENCE words
+are 0, SETS_TAKEN and SETS_PUSHED are 0, LOAD_ERROR and SAMPLE_OVERFLOW are
+clear, and the tile contexts are undefined until loaded.
 
 Ordering
 ~~~~~~~~
@@ -266,11 +272,12 @@ Resets
      - register port side of the handshake
 
 Both clocks must run during either reset. Both resets may be asserted and
-released in any order.
+released in any order. Outside a reset, either clock may be stopped and
+restarted at any time, and the block goes on where it stopped.
 
 ``rst_n`` alone. The sequencer enters FLUSH and then STOPPED. Kernel
 registers return to their reset values. Tile contexts, the register files
-and the accumulators keep their contents but must be taken as undefined.
+and the accumulators are undefined after ``rst_n`` until loaded or written.
 Both FIFOs are emptied. A register transfer that is open when the compute
 side enters reset ends with ``reg_ack``, and was performed once or not at
 all. Its ``reg_rdata`` is the value read if the compute side answered before

@@ -552,23 +552,21 @@ after it captures a credit.
      - 3
    * - launch to the input register
      - 1
-   * - input register to FIFO write
-     - 1
-   * - FIFO write to the set counted by the sequencer
+   * - input register to FIFO write and count
      - 1
    * - count to the issued slot
      - 1
    * - issued slot to the take
      - 2
    * - total
-     - 11
+     - 10
 
-Sixteen credits cover the round trip of 11 cycles with five to spare, so
+Sixteen credits cover the round trip of 10 cycles with six to spare, so
 one set per cycle is sustained.
 
-While ``rst_n`` is asserted, ``sample_valid`` is ignored and
-``sample_credit`` is low. After the reset ends, the sample edge waits 16
-cycles and then returns its 16 credits, one per cycle. The wait covers a
+From the first ``clk`` edge after ``rst_n`` falls, ``sample_valid`` is
+ignored and ``sample_credit`` is low. After the reset ends, the sample edge
+waits 16 cycles and then returns its 16 credits, one per cycle. The wait covers a
 difference of up to 12 cycles between the release of the sample edge and of
 the sender's credit counter, which must be reset by the same ``rst_n``.
 
