@@ -66,13 +66,17 @@ run table).
      - A request raised while the compute side was in reset was cleared by
        ``cfg_rst_n`` after it had passed the first synchronizer stage, and
        the loader wrote 0 to address 0. Mixed address and data bits could be
-       written near a reset edge.
+       written near a reset edge. With the reset in the held bits' load
+       enable, an assertion just before a start edge could raise the request
+       while some held bits kept the previous transfer, which was then
+       performed again or mixed with the new one.
      - serious
      - Only the request, acknowledge and state flip-flops are reset. The
-       address, write-data and read-data registers are loaded only while the
-       handshake is closed. A transfer open at a reset is performed once or
-       not at all.
-     - run ``reset_sweep``
+       address, write-data and read-data registers have no reset and are
+       loaded only at the start of a transfer, which cannot fall on the edge
+       that first sees ``cfg_rst_n`` asserted. A transfer open at a reset is
+       performed once or not at all, with its own address and data.
+     - run ``reset_sweep``, port reset test
    * - L4
      - With 3 sets in the FIFO and 3 in flight at a reset of ``rst_n``
        alone, 6 credits were lost for good, or the sender held 10 and

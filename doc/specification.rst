@@ -589,8 +589,11 @@ Register port and loader
 The register port is the only logic on ``cfg_clk``. A transfer is carried to
 ``clk`` by a four-phase request and acknowledge handshake through two-flop
 synchronizers. Only the request, acknowledge and state flip-flops are reset.
-The address, write-data and read-data registers have no reset and are loaded
-only while the handshake is closed. The compute side performs a transfer
+The address, write-data and read-data registers have no reset. The held
+address and data are loaded when a transfer starts, and a transfer starts
+only if the port's synchronized reset was high at the edge before, so the
+edge at which the request first sees a reset assertion never loads them
+partly. The compute side performs a transfer
 once for each rising request that it sees, and only after it has seen the
 request low since its own reset.
 
@@ -606,7 +609,18 @@ its own domain by ``cgra_reset_sync``, which asserts at once and releases
 after two edges. Every other flip-flop has a synchronous reset or none,
 because the ASAP7 scan flip-flops have no reset pin. The reset synchronizer
 flip-flops are not scanned. The synchronized ``rst_n`` is registered once more
-and drives the tiles' ``rst_n`` ports. The state of the compute reset is
+and drives the tiles' ``rst_n`` ports.
+
+A synchronized reset is asserted at any point of a cycle, so at the first
+edge after it each flip-flop that reads it can see it or not on its own. No
+outcome of the interface may depend on those flip-flops agreeing. In the
+register port, the held transfer does not read the reset (see the register
+port above). On the compute side every flip-flop that reads the reset is
+reset again at the next edge, and what that first edge can leave behind is
+in the tile contexts, register files and accumulators, which are undefined
+after a reset, in the FIFOs, which are emptied, or in the acknowledge and the
+compute reset state, which reach the register port through synchronizers
+and end an open transfer as the interface description gives it. The state of the compute reset is
 carried into the ``cfg_clk`` domain by a two-flop synchronizer, so the
 register port can end a transfer that the compute side can no longer answer.
 

@@ -19,6 +19,7 @@ module cgra_reg_port (
   logic acknowledge_seen;
   logic compute_reset_seen;
   logic closed;
+  logic active;
   logic start;
   logic finish;
 
@@ -37,9 +38,16 @@ module cgra_reg_port (
     .data_out(compute_reset_seen)
   );
 
+  // cfg_rst_n asserts at once, at any point of a cycle, so at the first edge
+  // after it the request and acknowledge each see it or not on their own.
+  // active is the reset one edge later: the held transfer is loaded on start
+  // alone, and start needs active, so no held bit decides on the reset.
+  always_ff @(posedge cfg_clk)
+    active <= cfg_rst_n;
+
   // handshake
   assign closed = !request && !acknowledge_seen;
-  assign start = closed && reg_req && !compute_reset_seen;
+  assign start = closed && reg_req && !compute_reset_seen && active;
   assign finish = request && (acknowledge_seen || compute_reset_seen);
 
   always_ff @(posedge cfg_clk) begin
@@ -54,7 +62,7 @@ module cgra_reg_port (
 
   // transfer held for the compute side
   always_ff @(posedge cfg_clk) begin
-    if (cfg_rst_n && start) begin
+    if (start) begin
       request_write <= reg_write;
       request_address <= reg_addr;
       request_data <= reg_wdata;

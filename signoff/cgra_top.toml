@@ -357,7 +357,7 @@ reason = "asynchronous reset, asserted at once and released through the reset sy
 scheme = "reset"
 from = ["cfg_rst_n"]
 to = ["u_cfg_reset_sync.first_stage", "u_cfg_reset_sync.rst_n"]
-reason = "asynchronous reset of the register port, asserted at once and released through its reset synchronizer"
+reason = "asynchronous reset of the register port, asserted at once and released through its reset synchronizer; the held transfer does not read the synchronized reset, so the edge that first sees an assertion cannot load it partly"
 
 [[inserted]]
 hold = { scan_en = 0 }
