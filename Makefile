@@ -265,7 +265,43 @@ ci-flow: ci-tile
 	$(MAKE) --no-print-directory top-early TILE_VIEW_SOURCE=placed
 
 ci: ci-model
-	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-tile ci-flow
+	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-tile ci-flow ci-port-reset
+
+# register port with a late reset branch, then its previous version, which must fail
+PORT_RESET_DIR := build/port_reset
+PORT_RESET_VARIANTS := split held_early no_split
+PORT_RESET_RTL := rtl/cgra_pkg.sv rtl/cgra_sync.sv rtl/cgra_reset_sync.sv rtl/cgra_loader.sv
+
+# Every variant of port $(1) runs in folder $(2), and the subshell fails
+# unless each one prints its pass line and exits 0. A run that ends without
+# a result line gets a fail line of its own.
+define port_reset_variants
+( rm -rf $(2) && mkdir -p $(2) || exit 1; failed=0; \
+  for variant in $(PORT_RESET_VARIANTS); do \
+    log=$(2)/$$variant.log; \
+    python3 tb/port_reset/split_reset.py --variant $$variant $(1) $(2)/$$variant.sv > $$log 2>&1 \
+      && iverilog -g2012 -o $(2)/$$variant.vvp tb/port_reset/port_reset_tb.sv $(PORT_RESET_RTL) $(2)/$$variant.sv >> $$log 2>&1 \
+      && timeout 300 vvp -n $(2)/$$variant.vvp +variant=$$variant >> $$log 2>&1; \
+    status=$$?; \
+    grep -q '^PORT RESET ' $$log || { tail -n 20 $$log; echo "PORT RESET FAIL $$variant: no result, exit status $$status" >> $$log; }; \
+    grep '^PORT RESET ' $$log | tee -a $(2)/run.log; \
+    if [ $$status -ne 0 ] || ! grep -qx "PORT RESET PASS $$variant" $$log; then failed=1; fi; \
+  done; \
+  exit $$failed )
+endef
+
+.PHONY: ci-port-reset
+ci-port-reset:
+	@echo "port reset test on rtl/cgra_reg_port.sv"
+	@$(call port_reset_variants,rtl/cgra_reg_port.sv,$(PORT_RESET_DIR)/rtl)
+	@echo "port reset test on tests/cases/port_reset_bad/cgra_reg_port.sv, which must fail"
+	@if $(call port_reset_variants,tests/cases/port_reset_bad/cgra_reg_port.sv,$(PORT_RESET_DIR)/bad); then \
+	  echo "the port reset test passed the previous port"; exit 1; fi
+	@grep -q . tests/cases/port_reset_bad/expected.txt || { echo "no expected lines for the previous port"; exit 1; }
+	@while read -r pattern; do \
+	  grep -qE -- "$$pattern" $(PORT_RESET_DIR)/bad/run.log || { echo "the port reset test did not report: $$pattern"; exit 1; }; \
+	done < tests/cases/port_reset_bad/expected.txt
+	@echo "the port reset test rejects the previous port"
 
 # layout pictures of the placed tile and top for the README
 CELL_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
