@@ -270,32 +270,57 @@ ci: ci-model
 # register port with a late reset branch, then its previous version, which must fail
 PORT_RESET_DIR := build/port_reset
 PORT_RESET_VARIANTS := split held_early no_split
+PORT_RESET_CUTS := start finish
 PORT_RESET_RTL := rtl/cgra_pkg.sv rtl/cgra_sync.sv rtl/cgra_reset_sync.sv rtl/cgra_loader.sv
+PORT_RESET_MISSES := tb/port_reset/misses.txt
 
-# Every variant of port $(1) runs in folder $(2), and the subshell fails
-# unless each one prints its pass line and exits 0. A run that ends without
-# a result line gets a fail line of its own.
+# Every variant of port $(1) runs in folder $(2) at each cut of $(3). A run
+# named in miss list $(4) must fail with exactly the listed reasons, and every
+# other run must print its pass line and exit 0. The subshell also fails when
+# a list line names no run or names one twice. A run that ends without a
+# result line gets a fail line of its own.
 define port_reset_variants
-( rm -rf $(2) && mkdir -p $(2) || exit 1; failed=0; \
+( rm -rf $(2) && mkdir -p $(2) || exit 1; failed=0; runs="|"; \
   for variant in $(PORT_RESET_VARIANTS); do \
-    log=$(2)/$$variant.log; \
-    python3 tb/port_reset/split_reset.py --variant $$variant $(1) $(2)/$$variant.sv > $$log 2>&1 \
-      && iverilog -g2012 -o $(2)/$$variant.vvp tb/port_reset/port_reset_tb.sv $(PORT_RESET_RTL) $(2)/$$variant.sv >> $$log 2>&1 \
-      && timeout 300 vvp -n $(2)/$$variant.vvp +variant=$$variant >> $$log 2>&1; \
-    status=$$?; \
-    grep -q '^PORT RESET ' $$log || { tail -n 20 $$log; echo "PORT RESET FAIL $$variant: no result, exit status $$status" >> $$log; }; \
-    grep '^PORT RESET ' $$log | tee -a $(2)/run.log; \
-    if [ $$status -ne 0 ] || ! grep -qx "PORT RESET PASS $$variant" $$log; then failed=1; fi; \
+    python3 tb/port_reset/split_reset.py --variant $$variant $(1) $(2)/$$variant.sv > $(2)/$$variant.log 2>&1 \
+      && iverilog -g2012 -o $(2)/$$variant.vvp tb/port_reset/port_reset_tb.sv $(PORT_RESET_RTL) $(2)/$$variant.sv >> $(2)/$$variant.log 2>&1; \
+    built=$$?; \
+    for cut in $(3); do \
+      name=$$variant; [ $$cut = start ] || name="$$variant $$cut"; \
+      runs="$$runs$$name|"; \
+      log=$(2)/$$variant.$$cut.log; \
+      cp $(2)/$$variant.log $$log; \
+      if [ $$built -eq 0 ]; then \
+        timeout 300 vvp -n $(2)/$$variant.vvp +variant=$$variant +cut=$$cut >> $$log 2>&1; status=$$?; \
+      else status=$$built; fi; \
+      grep -q '^PORT RESET ' $$log || { tail -n 20 $$log; echo "PORT RESET FAIL $$name: no result, exit status $$status" >> $$log; }; \
+      listed=$$(sed -n "s/^$$name: //p" $(4) | head -n 1); \
+      if [ -z "$$listed" ]; then \
+        [ $$status -eq 0 ] && grep -qx "PORT RESET PASS $$name" $$log || failed=1; \
+        grep '^PORT RESET ' $$log | tee -a $(2)/run.log; \
+      elif [ $$status -ne 0 ] && grep -qxF "PORT RESET FAIL $$name: $$listed" $$log; then \
+        echo "PORT RESET MISS (listed) $$name: $$listed" | tee -a $(2)/run.log; \
+      else \
+        grep '^PORT RESET ' $$log | tee -a $(2)/run.log; \
+        echo "the run differs from its listed miss: $$name: $$listed"; failed=1; \
+      fi; \
+    done; \
   done; \
+  listed="|"; \
+  while IFS= read -r line; do \
+    case "$$runs" in *"|$${line%%: *}|"*) ;; *) echo "the miss list names no run: $$line"; failed=1;; esac; \
+    case "$$listed" in *"|$${line%%: *}|"*) echo "the miss list names a run twice: $$line"; failed=1;; esac; \
+    listed="$$listed$${line%%: *}|"; \
+  done < $(4); \
   exit $$failed )
 endef
 
 .PHONY: ci-port-reset
 ci-port-reset:
 	@echo "port reset test on rtl/cgra_reg_port.sv"
-	@$(call port_reset_variants,rtl/cgra_reg_port.sv,$(PORT_RESET_DIR)/rtl)
+	@$(call port_reset_variants,rtl/cgra_reg_port.sv,$(PORT_RESET_DIR)/rtl,$(PORT_RESET_CUTS),$(PORT_RESET_MISSES))
 	@echo "port reset test on tests/cases/port_reset_bad/cgra_reg_port.sv, which must fail"
-	@if $(call port_reset_variants,tests/cases/port_reset_bad/cgra_reg_port.sv,$(PORT_RESET_DIR)/bad); then \
+	@if $(call port_reset_variants,tests/cases/port_reset_bad/cgra_reg_port.sv,$(PORT_RESET_DIR)/bad,start,/dev/null); then \
 	  echo "the port reset test passed the previous port"; exit 1; fi
 	@grep -q . tests/cases/port_reset_bad/expected.txt || { echo "no expected lines for the previous port"; exit 1; }
 	@while read -r pattern; do \

@@ -161,8 +161,11 @@ module port_reset_tb;
   endfunction
 
   string variant;
+  string cut;
+  string name;
   string reasons;
   bit acknowledged;
+  bit cut_reached;
 
   // Icarus returns an empty string from ?: on strings, so if-else is used here
   task automatic note(string reason);
@@ -175,7 +178,19 @@ module port_reset_tb;
   initial begin
     if (!$value$plusargs("variant=%s", variant))
       variant = "unnamed";
+    if (!$value$plusargs("cut=%s", cut))
+      cut = "start";
+
+    // the start cut keeps the bare variant name, which the bad port's expected lines match
+    if (cut == "start")
+      name = variant;
+    else
+      name = {variant, " ", cut};
     reasons = "";
+    if (cut != "start" && cut != "finish") begin
+      $display("PORT RESET FAIL %s: unknown cut", name);
+      $fatal(1);
+    end
 
     // both resets, then the compute side seen out of reset
     repeat (12) @(negedge cfg_clk);
@@ -204,20 +219,36 @@ module port_reset_tb;
     else if (load_tile[1][0] != 4'd3 || load_address[1][0] != 8'h12 || load_word[1][0] != 32'haaaaaaaa)
       note({"first write made ", load_text(1, 0)});
 
-    // second write, cut by cfg_rst_n just before the edge that starts it
+    // second write, cut by cfg_rst_n just before the edge that starts or finishes it
     phase = 2;
     reg_addr = 16'h1513;
     reg_wdata = 32'h55555555;
     reg_req = 1'b1;
-    #(CFG_PERIOD / 2 - RESET_LEAD);
-    cfg_rst_n = 1'b0;
+    cut_reached = 1'b1;
 
-    // the master drops the request mid-cycle while cfg_rst_n is low
-    #(CFG_PERIOD / 2);
-    reg_req = 1'b0;
-    #(4 * CFG_PERIOD - CFG_PERIOD / 2);
-    cfg_rst_n = 1'b1;
-    #5_000_000;
+    // finish seen on a falling edge, so the next rising edge is the finish edge
+    if (cut == "finish") begin
+      cut_reached = 1'b0;
+      for (int cycle = 0; cycle < 32 && !cut_reached; cycle++) begin
+        @(negedge cfg_clk);
+        cut_reached = u_reg_port.finish === 1'b1;
+      end
+      if (!cut_reached)
+        note("no finish edge for the second write");
+    end
+
+    // cut, release and run on
+    if (cut_reached) begin
+      #(CFG_PERIOD / 2 - RESET_LEAD);
+      cfg_rst_n = 1'b0;
+
+      // the master drops the request mid-cycle while cfg_rst_n is low
+      #(CFG_PERIOD / 2);
+      reg_req = 1'b0;
+      #(4 * CFG_PERIOD - CFG_PERIOD / 2);
+      cfg_rst_n = 1'b1;
+      #5_000_000;
+    end
 
     for (int index = 0; index < loads[2] && index < MAX_LOADS; index++)
       if (load_tile[2][index] != 4'd5 || load_address[2][index] != 8'h13 || load_word[2][index] != 32'h55555555)
@@ -230,17 +261,17 @@ module port_reset_tb;
       note("reg_ack for the cut transfer");
 
     if (reasons.len() == 0) begin
-      $display("PORT RESET PASS %s", variant);
+      $display("PORT RESET PASS %s", name);
       $finish;
     end else begin
-      $display("PORT RESET FAIL %s: %s", variant, reasons);
+      $display("PORT RESET FAIL %s: %s", name, reasons);
       $fatal(1);
     end
   end
 
   initial begin
     #20_000_000;
-    $display("PORT RESET FAIL %s: time limit", variant);
+    $display("PORT RESET FAIL %s: time limit", name);
     $fatal(1);
   end
 
