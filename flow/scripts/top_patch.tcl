@@ -18,6 +18,10 @@ source [file dirname [info script]]/top_flavor.tcl
 # The new cells are legalized with every other cell locked, their nets and
 # the edited ones are routed, the rest of the wiring stays, and fill goes
 # in again.
+# A register clock pin that is still over the clock slew target at TT after
+# the ECO, whose leaf driver then has the fastest flavor, is moved to the
+# nearest other leaf buffer of its tap, and both leaf nets are routed
+# again.
 # Times are in ps, the unit of the libraries.
 
 file delete -force $::env(TOP_DIR)/patch.odb
@@ -128,6 +132,29 @@ foreach line [split [string trim [read $channel]] \n] {
 close $channel
 note "[llength $endpoints] endpoints under $hold_target ps of hold at FF"
 
+# clock pins over the slew target, from a session with the TT corner alone
+# (top_clock_slew_list.tcl); sign-off's limit is 60 ps at TT, and the
+# ECO's slew phase works to the same target
+set slew_target 56.0
+set slew_list $::env(TOP_DIR)/reports/patch_clock_slew_list.txt
+exec env SLEW_LIST_DB=$::env(TOP_DIR)/eco.odb SLEW_LIST_SPEF=$::env(TOP_DIR)/route.spef \
+  SLEW_LIST_TARGET=$slew_target SLEW_LIST_OUT=$slew_list \
+  openroad -no_splash -no_init -exit [file dirname [info script]]/top_clock_slew_list.tcl \
+  >@ stdout 2>@ stderr
+set clock_pins [dict create]
+set channel [open $slew_list]
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line eq ""} {
+    continue
+  }
+  if {![regexp {^(\S+) ([0-9.]+)$} $line -> name slew]} {
+    utl::error FLW 412 "$slew_list: unread line: $line"
+  }
+  dict set clock_pins $name $slew
+}
+close $channel
+note "[dict size $clock_pins] register clock pins over $slew_target ps of slew at TT"
+
 # Nothing to patch: the ECO's database and the route stage's parasitics,
 # which its flavor swaps leave valid, pass on as they are, with no new
 # routing.
@@ -139,7 +166,7 @@ proc pass_on {} {
   report_stage_timing patch "propagated clocks, extracted parasitics, nothing patched"
   exit
 }
-if {[llength $endpoints] == 0} {
+if {[llength $endpoints] == 0 && [dict size $clock_pins] == 0} {
   pass_on
 }
 
@@ -193,7 +220,44 @@ foreach pin $endpoints {
     $pin $before_hold [pin_slack $pin min] $before_setup [pin_slack $pin max] $added $swaps]
 }
 note "[llength $new_insts] buffers added, $swapped buffers swapped to LVT"
-if {[llength $new_insts] == 0 && $swapped == 0} {
+
+# clock pins to the nearest other leaf of their tap
+# The tree stage trims the leaves of a tap to the same mean arrival, so the
+# register keeps nearly its clock latency.
+set moved_nets {}
+dict for {pin slew} $clock_pins {
+  set iterm [sta::sta_to_db_pin [get_pins $pin]]
+  set old_net [$iterm getNet]
+  set leaf [driver_inst $old_net]
+  if {![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$leaf getName] -> tap_net]} {
+    utl::error FLW 413 "$pin: its driver [$leaf getName] is not a leaf buffer"
+  }
+  lassign [$iterm getAvgXY] ok x y
+  set nearest ""
+  foreach other [$block getInsts] {
+    if {$other eq $leaf || ![string match clkbuf_leaf_*_$tap_net [$other getName]]} {
+      continue
+    }
+    lassign [center_of $other] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $other
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 414 "$pin: no other leaf buffer of $tap_net"
+  }
+  lassign [center_of $leaf] leaf_x leaf_y
+  set new_net [[$nearest findITerm Y] getNet]
+  $iterm disconnect
+  $iterm connect $new_net
+  lappend moved_nets $old_net $new_net
+  note [format "%-48s slew %5.1f ps at TT, from %s (%.1f um) to %s (%.1f um)" $pin $slew \
+    [$leaf getName] [um [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]] [$nearest getName] [um $nearest_distance]]
+}
+
+if {[llength $new_insts] == 0 && $swapped == 0 && [llength $moved_nets] == 0} {
   pass_on
 }
 summary patched
@@ -201,23 +265,25 @@ summary patched
 # legalize the new buffers, every other cell locked
 # Two sites of padding on each side keep them from abutting a cell, so
 # that no pin of a neighbour has to be reached anew beside them.
-set_placement_padding -instances [get_cells [lmap inst $new_insts {timer_name $inst}]] -left 2 -right 2
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+if {[llength $new_insts] > 0} {
+  set_placement_padding -instances [get_cells [lmap inst $new_insts {timer_name $inst}]] -left 2 -right 2
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_insts $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set_placement_padding -instances [get_cells [lmap inst $new_insts {timer_name $inst}]] -left 0 -right 0
-check_placement -verbose
-foreach inst $new_insts {
-  lassign [center_of $inst] x y
-  note [format "  %-24s at (%.2f, %.2f) um" [$inst getName] [um $x] [um $y]]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set_placement_padding -instances [get_cells [lmap inst $new_insts {timer_name $inst}]] -left 0 -right 0
+  check_placement -verbose
+  foreach inst $new_insts {
+    lassign [center_of $inst] x y
+    note [format "  %-24s at (%.2f, %.2f) um" [$inst getName] [um $x] [um $y]]
+  }
 }
 
 # The wires of every net at a new buffer go, and those nets route again,
@@ -263,12 +329,15 @@ dict for {name inst} $neighbours {
     dict set rerouted [$net getName] $net
   }
 }
+foreach net $moved_nets {
+  dict set rerouted [$net getName] $net
+}
 dict for {name net} $rerouted {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-note "[dict size $rerouted] nets routed again, at [expr {[dict size $neighbours] - [llength $new_insts]}] cells beside the new buffers and the buffers themselves"
+note "[dict size $rerouted] nets routed again, at [expr {[dict size $neighbours] - [llength $new_insts]}] cells beside the new buffers, the buffers themselves and [llength $moved_nets] clock leaf nets"
 global_route -end_incremental -congestion_report_file $::env(TOP_DIR)/reports/congestion_patch.rpt
 
 # fill, as in the route stage

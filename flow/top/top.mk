@@ -226,10 +226,11 @@ top-eco: $(TOP_DIR)/eco.odb
 # hold misses at FF the flavor swaps leave, with their nets routed again
 # and the rest of the wiring kept
 $(TOP_STAMPS)/patch.sha: $(TOP_DIR)/eco.odb $(TOP_DIR)/route.spef $(TOP_TILE_LIBS) FORCE
-	$(call top_signature,patch,$(filter-out FORCE,$^) flow/scripts/top_patch.tcl flow/scripts/top_hold_list.tcl flow/scripts/top_patch_route.tcl flow/scripts/top_flavor.tcl flow/scripts/top_clock.tcl flow/scripts/extract_spef.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(SDC_TCL) $(KIT_TIMING) $(KIT_EXTRACTION),$(DONT_USE) $(TOP_LAYERS) $(TAP_CELL))
+	$(call top_signature,patch,$(filter-out FORCE,$^) flow/scripts/top_patch.tcl flow/scripts/top_hold_list.tcl flow/scripts/top_clock_slew_list.tcl flow/scripts/top_patch_route.tcl flow/scripts/top_flavor.tcl flow/scripts/top_clock.tcl flow/scripts/extract_spef.tcl $(TOP_STAGE_TCL) constraints/top/func.sdc $(SDC_TCL) $(KIT_TIMING) $(TYPICAL_LIBS) $(KIT_EXTRACTION),$(DONT_USE) $(TOP_LAYERS) $(TAP_CELL))
 
 $(TOP_DIR)/patch.odb: $(TOP_STAMPS)/patch.sha
-	$(call top_run,patch,$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/scripts/top_patch.tcl)
+	$(call top_run,patch,$(TOP_STAGE_ENV) TYPICAL_LIBS='$(TYPICAL_LIBS) $(CURDIR)/$(TOP_VIEWS)/cgra_tile_tt.lib' \
+	  $(TOP_OPENROAD) flow/scripts/top_patch.tcl)
 
 top-patch: $(TOP_DIR)/patch.odb
 
