@@ -384,3 +384,19 @@ route. The commit is the one whose RTL and scripts made the run.
      - 0 router violations; 0 judged drc markers at both levels
      - tile 22,712, top 18,869 placed (no patch buffer)
      - `clean build 5 <clean_build_5.rst>`_
+   * - clean-build-6
+     - e0f5943, patch stage of 7a23290
+     - both levels, ``make signoff SIGNOFF_ARGS=--record`` from a fresh
+       checkout of e0f5943 (the register port change); then the patch
+       stage of 7a23290, which moves a clock pin over the slew target to
+       a nearer leaf, on a copy of its folder, and ``make signoff`` again
+     - GDS of both levels; sign-off with ``--record`` and the lock at both
+       levels (the top failed clocks before the fix, passed after); own
+       checks
+     - tile +12.0, top +3.7 (sign-off); flat +12.6
+     - 0
+     - tile +5.5, top +4.9 (sign-off); flat +4.9
+     - 0
+     - 0 router violations; 0 judged drc markers at both levels
+     - tile 22,712, top 18,846 placed
+     - `clean build 6 <clean_build_6.rst>`_

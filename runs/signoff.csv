@@ -20,17 +20,17 @@ cgra_top,bench_cycles,526
 cgra_top,bench_macs_per_cycle,16
 cgra_top,bench_results_per_cycle,4
 cgra_top,bench_samples_per_cycle,4
-cgra_top,cell_area_um2,2936.91
+cgra_top,cell_area_um2,2935.16
 cgra_top,core_area_um2,109198
 cgra_top,die_area_um2,110631
 cgra_top,die_aspect_ratio,1.02632
 cgra_top,excepted_endpoints,352
 cgra_top,exceptions,18
-cgra_top,hold_slack_ns,0.005291
+cgra_top,hold_slack_ns,0.004946
 cgra_top,max_delays_ns,4.833
 cgra_top,period_ns,0.833
-cgra_top,power_mw,47.0038
-cgra_top,setup_slack_ns,0.005934
-cgra_top,synth_cells,12798
-cgra_top,timed_endpoints,24684
-cgra_top,wire_length_um,210103
+cgra_top,power_mw,46.9829
+cgra_top,setup_slack_ns,0.003719
+cgra_top,synth_cells,12805
+cgra_top,timed_endpoints,24688
+cgra_top,wire_length_um,210160
