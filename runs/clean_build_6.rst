@@ -193,10 +193,13 @@ Own checks, all PASS::
 Against the layout before the fix, setup at SS fell from +7.3 to +3.7 ps,
 and the worst input moved from sample_data[29] to sample_data[100]; hold
 at FF stayed at +4.9 ps. The patch stage and the ECO after it read setup
-+4.6 and +4.4 ps, and the final report +3.6 ps. Where the 3.6 ps went was
-not traced: the moved pin's new clock, the nets routed again after
-DRT-1231 and the ECO's tap swap after the patch, which moves the port
-budgets' reference, are candidates.
++4.6 and +4.4 ps, and the final report +3.6 ps. In sign-off's SS report
+the port budgets' reference register moved from
+``u_sequencer/push_word[13]`` (clock at 513.8 ps) to
+``u_sample_edge/entry[7].value[97]`` (516.4 ps), so every sample input
+arrives 2.6 ps later. The reference is the register nearest the mean
+clock arrival, which the moved pin and the ECO's tap swap after the patch
+shift. The rest of the 3.6 ps was not traced.
 
 .. list-table::
    :header-rows: 1
