@@ -173,8 +173,9 @@ A transfer starts on a ``cfg_clk`` edge at which ``reg_req`` is high and the
 port is idle, and ``reg_ack`` is raised on the third edge after it. The
 transfer ends in the cycle in which ``reg_ack`` is high. No transfer starts
 on the two edges after the one that raises ``reg_ack``, so transfers with
-``reg_req`` held high start every six cycles. ``reg_req`` needs to be high
-only at the start edge. ``reg_write``, ``reg_addr`` and ``reg_wdata`` must be
+``reg_req`` held high start every six cycles. ``reg_req`` must stay high
+until ``reg_ack``, except after a ``reg_ack`` with no reset since, when it
+needs to be high only at the start edge. ``reg_write``, ``reg_addr`` and ``reg_wdata`` must be
 held from the start to ``reg_ack``. For a read, ``reg_rdata`` is valid in
 the cycle in which ``reg_ack`` is high.
 
@@ -288,8 +289,10 @@ reset until it has seen the request low.
 
 ``cfg_rst_n`` alone. The register port returns to idle and lowers
 ``reg_ack``. A transfer that is open ends without ``reg_ack``, and was
-performed once or not at all. Its address and data are never altered. The
-compute side, the array and the streams are not affected.
+performed once or not at all. Its address and data are never altered.
+``reg_ack`` may still be raised, for one cycle, on the first ``cfg_clk`` edge
+after ``cfg_rst_n`` falls, and the transfer then ends as it would have without
+the reset. The compute side, the array and the streams are not affected.
 
 An access in the first cycle after either reset ends is served. After
 ``rst_n``, its ``reg_ack`` is delayed until the register port has seen the

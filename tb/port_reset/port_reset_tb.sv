@@ -139,20 +139,47 @@ module port_reset_tb;
     end
   end
 
-  // reg_ack during cfg_rst_n and for the cut transfer
+  // reg_ack during cfg_rst_n and for the cut transfer. The interface allows
+  // one reg_ack raised on the first cfg_clk edge after cfg_rst_n falls, high
+  // for that cycle alone; the transfer then ends as it would have without
+  // the reset. Rises are checked on the next falling edge, so that the edge
+  // after the fall is known whatever the order of events in its time step.
   logic ack_in_reset = 1'b0;
   logic ack_after_cut = 1'b0;
+  logic reset_fell = 1'b0;
+  logic edge_seen = 1'b0;
+  logic late_ack_taken = 1'b0;
+  time edge_after_fall = 0;
+  time rise_time = 0;
+  int rises = 0;
+  logic rise_in_reset = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    if (reset_fell && !edge_seen) begin
+      edge_after_fall = $time;
+      edge_seen = 1'b1;
+    end
+  end
 
   always @(posedge reg_ack) begin
+    rise_time = $time;
+    rises++;
     if (!cfg_rst_n)
-      ack_in_reset = 1'b1;
+      rise_in_reset = 1'b1;
   end
 
   always @(negedge cfg_clk) begin
-    if (!cfg_rst_n && reg_ack === 1'b1)
-      ack_in_reset = 1'b1;
-    if (phase == 2 && reg_ack === 1'b1)
-      ack_after_cut = 1'b1;
+    if (reg_ack === 1'b1 && edge_seen && !late_ack_taken && rises == 1
+        && rise_time >= edge_after_fall && $time - edge_after_fall <= CFG_PERIOD / 2) begin
+      late_ack_taken = 1'b1;
+    end else begin
+      if (rise_in_reset || (!cfg_rst_n && reg_ack === 1'b1))
+        ack_in_reset = 1'b1;
+      if (phase == 2 && reg_ack === 1'b1)
+        ack_after_cut = 1'b1;
+    end
+    rises = 0;
+    rise_in_reset = 1'b0;
   end
 
   function automatic string load_text(int step, int index);
@@ -241,6 +268,7 @@ module port_reset_tb;
     if (cut_reached) begin
       #(CFG_PERIOD / 2 - RESET_LEAD);
       cfg_rst_n = 1'b0;
+      reset_fell = 1'b1;
 
       // the master drops the request mid-cycle while cfg_rst_n is low
       #(CFG_PERIOD / 2);
@@ -259,6 +287,8 @@ module port_reset_tb;
       note("reg_ack while cfg_rst_n is low");
     if (ack_after_cut)
       note("reg_ack for the cut transfer");
+    if (late_ack_taken && loads[2] != 1)
+      note("reg_ack for a transfer not made");
 
     if (reasons.len() == 0) begin
       $display("PORT RESET PASS %s", name);
