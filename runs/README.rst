@@ -400,3 +400,16 @@ route. The commit is the one whose RTL and scripts made the run.
      - 0 router violations; 0 judged drc markers at both levels
      - tile 22,712, top 18,846 placed
      - `clean build 6 <clean_build_6.rst>`_
+   * - clean-build-7
+     - 9d4148e
+     - both levels, ``make signoff SIGNOFF_ARGS=--record`` from a fresh
+       checkout with an empty build folder, in one run
+     - GDS of both levels; sign-off with ``--record`` and the lock at both
+       levels (SIGNOFF PASS); own checks
+     - tile +12.0, top +3.7 (sign-off); flat +12.6
+     - 0
+     - tile +5.5, top +4.9 (sign-off); flat +4.9
+     - 0
+     - 0 router violations; 0 judged drc markers at both levels
+     - tile 22,712, top 18,846 placed
+     - `clean build 7 <clean_build_7.rst>`_
